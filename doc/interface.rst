@@ -10,8 +10,10 @@ reads as zero and is ignored on write.
 Top-level ports
 ---------------
 
-Every functional input of the top is registered at the pin, and every output
-comes from a register.
+Every functional input of the top except ``rpt_ready`` is registered at the
+pin, and every output comes from a register. ``rpt_ready`` drives the hold
+selection of the egress output registers through one gate, so that a report
+beat can leave in every cycle under the usual valid and ready rule.
 
 .. list-table::
    :header-rows: 1

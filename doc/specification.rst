@@ -180,9 +180,10 @@ closed, and is held from its OPEN command to its RELEASE command.
   capturing, the scheduler takes the lowest armed window, copies its program
   into the ``clk`` domain, and sends OPEN with the carrier's write pointer as
   base. The window is then opening.
-* The window captures as the gate rules above say, and then is closed. One
-  cycle after its last RE left the gate, the scheduler sends CLOSE with the
-  window's RE count and its damaged flag.
+* The window captures as the gate rules above say, and then is closed. Two
+  cycles after its last RE left the gate, so that a word dropped at the flush
+  can still mark it damaged, the scheduler sends CLOSE with the window's RE
+  count and its damaged flag.
 * A closed window whose hold bit is clear and on which no job is busy is
   released: the scheduler sends RELEASE and the window is free.
 
@@ -279,9 +280,12 @@ Replay sequencer
 
 The slice holds a running and a queued pass. A PASS enters the queued slot,
 and moves to the running slot when that is empty and the queued pass's first
-descrambler state is ready. If a PASS arrives with the queued slot full,
-``job_ready`` falls and the PASS waits in the job register. The arbiter never
-does this.
+descrambler state is ready, which takes 24 to 94 cycles after the pass was
+queued. A PASS that finds the queued slot taken waits in a staging register,
+and window commands behind it are still carried out. So when a job's second
+pass follows its first at once, no command waits. Only the beats of a further
+PASS, while one is staged, make ``job_ready`` fall, and the arbiter never
+sends them because at most two passes are outstanding.
 
 The two slots follow the loop-buffer scheme of "Design and Optimization of a
 VLIW Loop Instruction Prefetch Structure", section 3.2. The running slot plays

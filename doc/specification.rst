@@ -341,7 +341,8 @@ left, so results survive backpressure of any length.
 The power of lag l is ``((accI >>> 16)^2 + (accQ >>> 16)^2) >> 4``. Its beat
 carries the pass's job, pass number, last-pass flag and parity, the window's
 damaged flag as it is at the end of the pass, and the incomplete flag of the
-pass. Beats leave in lag order. The beat of the last lag is first presented
+pass. Beats leave in lag order, at most one every two cycles, because the squarer
+is shared by the in-phase and quadrature sums. The beat of the last lag is first presented
 only in a cycle whose parity equals the carrier, so the lead beats of the two
 carriers never meet at the egress.
 

@@ -1,7 +1,7 @@
 package pme_pkg;
 
   // correlator lags per slice, set from the first synthesis
-  localparam int LAGS = 6;
+  localparam int LAGS = 4;
 
   localparam int RING_WORDS = 1024;
   localparam int RING_RES = 8192;

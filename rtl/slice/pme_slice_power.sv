@@ -159,4 +159,7 @@ module pme_slice_power #(
   copy_when_idle: assert property (@(posedge clk) disable iff (reset) !copy || !active);
   copy_after_pass_end: assert property (@(posedge clk) disable iff (reset) !copy || !end_ready);
 
+  // the combiner relies on this spacing
+  beat_spacing: assert property (@(posedge clk) disable iff (reset) !(beat_issue && lag_valid_q));
+
 endmodule

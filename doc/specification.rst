@@ -247,7 +247,9 @@ base to base + length - 1 modulo 1,024.
 Capture writes a whole word at a time through a write buffer. One SRAM access
 is made per cycle over the four macros. A replay read goes first and a write
 waits in the write buffer, which holds two words. Replay needs one word every
-eight cycles and capture at most one, so the write buffer never fills.
+eight cycles and capture at most one, so the write buffer never overflows,
+although both of its entries are used when a flush follows a completed word
+while a read holds the port.
 
 The slice keeps a table of four windows of its carrier with state, base,
 length, the count of words committed to the SRAM and a damaged flag.
@@ -259,7 +261,8 @@ length, the count of words committed to the SRAM and a damaged flag.
   that reached the capture register before the CLOSE: a partly filled group is
   padded with zero REs and a partly filled word with zero groups, and the word
   is written. The CLOSE damaged bit marks the window damaged.
-* RELEASE sets the window free.
+* RELEASE sets the window free. A word of the window still in the write buffer
+  is written all the same, which is harmless because no other window owns it.
 
 Ownership and drops. A word whose address lies inside another held window is
 dropped: it is not written, the write pointer still advances, and the window

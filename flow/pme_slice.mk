@@ -1,0 +1,90 @@
+PME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+PME_SLICE_WORK ?= $(PME_ROOT)/build/pme_slice
+PME_SLICE_VERILOG ?= $(sort $(wildcard $(PME_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(PME_ROOT)/rtl/slice/*.sv))
+PME_SLICE_CONFIG = $(PME_ROOT)/flow/pme_slice/config.mk
+PME_SLICE_RESULTS = $(PME_SLICE_WORK)/results/asap7/pme_slice/base
+PME_SLICE_STAMPS = $(PME_SLICE_WORK)/stamps
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it comes from the command line
+PME_SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# abc maps about 40% of the cells to SLVT when it may, against a limit of 28%, so synthesis gets
+# LVT and RVT only and repair takes SLVT where a path needs it
+PME_SLICE_SYNTH_DONT_USE = $(PME_SLICE_DONT_USE) *_ASAP7_75t_SL
+
+PME_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PME_SLICE_CONFIG) \
+	WORK_HOME=$(PME_SLICE_WORK) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=4 \
+	VERILOG_FILES="$(PME_SLICE_VERILOG)"
+
+PME_SLICE_SYNTH_INPUTS = $(PME_SLICE_VERILOG) $(PME_ROOT)/constraints/pme_slice_func.sdc
+PME_SLICE_FLOORPLAN_INPUTS = $(PME_SLICE_STAMPS)/synth \
+	$(addprefix $(PME_ROOT)/flow/pme_slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
+	$(PME_ROOT)/flow/common/scan_swap.tcl
+PME_SLICE_PLACE_INPUTS = $(PME_SLICE_STAMPS)/floorplan \
+	$(PME_ROOT)/flow/pme_slice/connect.tcl
+PME_SLICE_ABSTRACT_INPUTS = $(PME_SLICE_STAMPS)/place $(PME_ROOT)/flow/pme_slice/abstract.tcl \
+	$(PME_ROOT)/constraints/pme_slice_func.sdc
+
+# content stamps
+# a stage runs when the hash of its inputs differs from the one in its stamp, so new content
+# reruns it and a new date alone never does. Each stamp is an input of the next stage, and
+# synthesis hashes only the synthesis block of config.mk, or the whole file if that block is
+# not found.
+PME_SLICE_SETTINGS_synth = (sed -n '/^\# synthesis$$/,/^\# corners/p' $(PME_SLICE_CONFIG) | grep . || cat $(PME_SLICE_CONFIG))
+
+define pme_slice_stage
+	@mkdir -p $(PME_SLICE_STAMPS)
+	@hash=$$( (cat $(2); $(or $(PME_SLICE_SETTINGS_$(1)),cat $(PME_SLICE_CONFIG)); \
+		echo "$(PME_SLICE_VERILOG) $(PME_SLICE_SYNTH_DONT_USE)") | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(PME_SLICE_STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "pme_slice $(1) is up to date"; \
+	else \
+		rm -f $(PME_SLICE_STAMPS)/$(1) && $(3) && echo $$hash > $(PME_SLICE_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: pme_slice-synth pme_slice-floorplan pme_slice-place pme_slice-abstract
+
+pme_slice-synth:
+	$(call pme_slice_stage,synth,$(PME_SLICE_SYNTH_INPUTS),\
+		rm -f $(PME_SLICE_RESULTS)/1_* && $(PME_SLICE_ORFS) synth DONT_USE_CELLS="$(PME_SLICE_SYNTH_DONT_USE)")
+
+pme_slice-floorplan: pme_slice-synth
+	$(call pme_slice_stage,floorplan,$(PME_SLICE_FLOORPLAN_INPUTS),\
+		$(PME_SLICE_ORFS) do-floorplan DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
+pme_slice-place: pme_slice-floorplan
+	$(call pme_slice_stage,place,$(PME_SLICE_PLACE_INPUTS),\
+		$(PME_SLICE_ORFS) do-place DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
+# one openroad session for each corner, because a view written with both corners loaded takes the
+# slow clock-to-output at the fast corner too
+pme_slice-abstract: pme_slice-place
+	$(call pme_slice_stage,abstract,$(PME_SLICE_ABSTRACT_INPUTS),\
+		$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_ss CORNERS=ss PME_TIMING_VIEW=1 && \
+		$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_ff CORNERS=ff PME_TIMING_VIEW=1)
+
+# checks on the placed slice
+.PHONY: pme_slice-check-floorplan pme_slice-check-place
+
+pme_slice-check-floorplan: pme_slice-place
+	$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/scripts/check_slice_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_slice_floorplan
+
+pme_slice-check-place: pme_slice-place
+	$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/scripts/check_slice_place.tcl \
+		RUN_LOG_NAME_STEM=check_slice_place
+
+# layout picture
+.PHONY: pme_slice-picture
+pme_slice-picture: pme_slice-place
+	$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/picture.tcl RUN_LOG_NAME_STEM=picture
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PME_SLICE_RESULTS)/3_place.def \
+		PICTURE_PNG=$(PME_SLICE_WORK)/pme_slice_placed.png klayout -zz -r $(PME_ROOT)/flow/pme_slice/picture.py

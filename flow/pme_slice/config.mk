@@ -1,0 +1,71 @@
+export SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SLICE_ROOT := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = pme_slice
+export DESIGN_NICKNAME = pme_slice
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(SLICE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SLICE_ROOT)/constraints/pme_slice_func.sdc
+export SLICE_SDC_FILE = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners for repair
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+SLICE_CELLS = 37420
+SLICE_CELL_UM2 = 0.14
+SLICE_MACRO_UM2 = 4 * 16.72 * 84.0
+SLICE_UTILIZATION = 0.53
+SLICE_ASPECT = 1.5
+SLICE_MARGIN = 1.08
+SLICE_CORE_UM2 := $(shell awk 'BEGIN { print ($(SLICE_CELLS) * $(SLICE_CELL_UM2) + $(SLICE_MACRO_UM2)) / $(SLICE_UTILIZATION) }')
+SLICE_CORE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", int(sqrt($(SLICE_CORE_UM2) * $(SLICE_ASPECT)) / 0.432 + 0.5) * 0.432 }')
+SLICE_CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", int(sqrt($(SLICE_CORE_UM2) / $(SLICE_ASPECT)) / 0.27 + 0.5) * 0.27 }')
+export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) $(shell awk 'BEGIN { print $(SLICE_MARGIN) + $(SLICE_CORE_WIDTH), $(SLICE_MARGIN) + $(SLICE_CORE_HEIGHT) }')
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { print 2 * $(SLICE_MARGIN) + $(SLICE_CORE_WIDTH), 2 * $(SLICE_MARGIN) + $(SLICE_CORE_HEIGHT) }')
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export IO_CONSTRAINTS = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+
+export SRAM_CHANNEL = 15.0
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
+
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export STRAP_PITCH = 5.4
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/connect.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# abstract
+export ABSTRACT_SOURCE = 3_place

@@ -1,0 +1,2 @@
+# buffers from placement and repair join the supply nets
+global_connect

@@ -1,0 +1,11 @@
+# sram clocks
+# the tree builder would give the srams a macro tree of their own, clocked well ahead of the
+# registers. Their clock pins are taken off the net here and hung on the register tree afterwards.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend ::sram_clock_pins [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}

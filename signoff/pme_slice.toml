@@ -1,0 +1,57 @@
+include = "signoff/pme_slice.limits.toml"
+design = "designs/pme_slice.json"
+
+[files]
+synth = "build/pme_slice/results/asap7/pme_slice/base/1_2_yosys.v"
+odb = "build/pme_slice/results/asap7/pme_slice/base/6_final.odb"
+gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# port budgets, one set for all eight placements
+[[timing.port]]
+name = ["cap_data*", "cap_valid", "job_data*", "job_valid", "lag_ready", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["job_ready", "lag_data*", "lag_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped at the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["lag_data[46]"]
+reason = "the lag index field is three bits wide for up to eight lags, and LAGS = 4 leaves its top bit at zero"

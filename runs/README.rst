@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at SS with 5% OCV,
+30 ps of setup uncertainty, scan flops and clock gates in, and ideal clocks
+before the tree. Hold is the worst hold slack of the same run. Overflow is the
+global-route overflow, where global routing ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - `pme_slice synthesis <pme_slice_synth.rst>`_
+     - pme_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 46,409 cells at LAGS = 6, 37,424 at LAGS = 4
+   * - `pme_slice place 1 <pme_slice_place.rst>`_
+     - pme_slice
+     - detailed placement
+     - -67.0
+     - -2,844
+     -
+     - 1,997
+     -
+     - 187.5 x 125.6 um (LAGS = 6)
+   * - `pme_slice place 3 <pme_slice_place.rst>`_
+     - pme_slice
+     - detailed placement
+     - -25.2
+     - -133.9
+     - 11.9
+     - 0
+     -
+     - 177.6 x 119.1 um, 51.2%

@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/pme_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "pme_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -529,9 +529,10 @@ Outcomes where requests meet
    * - capture write and replay read on one SRAM cycle
      - the read goes first and the write waits in the write buffer
    * - two carriers' lead beats at the egress
-     - with ``rpt_ready`` high they never meet (parity rule); after
-       backpressure carrier 0 goes first
+     - with ``rpt_ready`` high they never meet (parity rule). Under
+       backpressure the beat already on ``rpt_data`` stays until it is taken,
+       and of the lead beats still waiting carrier 0's goes first
    * - a lead beat and a continuation beat at the egress
-     - the lead beat goes first
+     - the lead beat goes first, also when the continuation beat waited longer
    * - lag beats of four slices of one carrier
      - taken together, one set per cycle

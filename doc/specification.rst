@@ -363,8 +363,10 @@ egress and signals the pass and the job finished.
 Report egress
 -------------
 
-The egress sends lead beats before continuation beats. A lead beat of carrier
-0 goes before one of carrier 1 when both wait. A report's own beats go in
+The egress chooses the next beat only when its output register frees, so a
+waiting lead beat always goes before every continuation beat. A lead beat of
+carrier 0 goes before one of carrier 1 when both wait. A beat on ``rpt_data``
+stays until it is taken. A report's own beats go in
 order: lead, time stamp, second peak, third peak. A carrier's combiner waits
 with its next report until the egress has taken all beats of its previous one.
 

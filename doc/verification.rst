@@ -1,0 +1,265 @@
+Verification
+============
+
+``pme_top`` is verified by one self-checking testbench, ``pme_top_tb``, which
+compares everything that leaves the ports with a bit-exact reference model.
+Both were written from the specification and the interface manual alone. The
+testbench runs under Verilator (``--binary --timing``) once for each test,
+from the project's root, with ``+test=NAME`` and ``+period_ns`` for ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/pme_model_pkg.sv``
+     - package ``pme_model_pkg`` with the class ``pme_model``
+   * - ``tb/pme_top_tb.sv``
+     - module ``pme_top_tb``: clocks, resets, drivers, scoreboard and tests
+   * - ``tb/latency_monitor.sv``
+     - latency probe and monitor, bound into the design by ``scripts/latency.sh``
+       only
+   * - ``scripts/latency.sh``
+     - latency measurement on RTL or netlists
+   * - ``tests/cases/latency_skew.sh``
+     - a skewed probe, on which ``scripts/latency.sh`` must fail
+
+Testbench
+---------
+
+``clk`` toggles every half of ``+period_ns`` and ``aclk`` toggles on every
+rising edge of ``clk``, so the two stay aligned whatever the rounding of the
+period. Every input is driven at a falling edge of ``clk`` and every output is
+sampled at a rising edge. Resets are asserted and released a quarter period
+after a falling edge.
+
+Ingress is kept in one queue per carrier. A test pushes symbols, partial
+symbols and idle cycles, and the driver presents one entry per cycle, with
+``ing_gap`` held at its last value when the queue is empty. The same values go
+to the model in the same cycle. The channel model of each carrier sends the PRS
+of the model's Gold sequence on the window's comb, through three paths of
+random delay and gain per antenna, with random QPSK on the other subcarriers
+and uniform noise from ``$urandom`` seeded by ``+seed`` (default 1). Every
+value is limited to 16 bits.
+
+The AXI4-Lite master offers a write, a read or both in one cycle and holds each
+valid until it is taken. The model's register file is written at the cycle in
+which the slave accepts AW and W, and a read is predicted at the cycle in which
+AR is accepted, so a read and a write in the same cycle give the value before
+the write. Every response code and every read value is compared, with the
+fields that the model cannot know masked (the base and count of a free window).
+
+Every accepted report beat goes to the scoreboard of its carrier. A lead beat
+takes the next job of that carrier in the model's order, and the model then
+computes the whole report from the window as it stands. The time-stamp beat is
+compared bit for bit except its core cycle count, which must keep one offset
+from the testbench's count of cycles since ``rst_n`` was released. The offset
+is learned at the first report and must lie within 8 cycles. A monitor checks
+that ``rpt_valid`` and the AXI ready outputs stay low in reset, and a watchdog
+ends every run (150,000 cycles for the workload and 80,000 for the others).
+The last line is ``BENCH PASS`` only when nothing failed.
+
+Reference model
+---------------
+
+The model is transaction-level. It predicts report beats per carrier in
+order, and register values, but not cycles, except where the specification
+gives them.
+
+* Window gate. Slot and symbol counts, window opening at the first symbol while
+  the gap is high, closing at the end of the programmed symbols or at the end
+  of the gap, the PRB range and comb of each symbol, LANE_MISMATCH and the
+  damaged flag, and the time stamp.
+* Scheduler and buffer. Arming, the lowest armed window taken while the gap is
+  high, the write pointer with its round-up at CLOSE, the 8,192-RE limit,
+  words dropped over another held window (DROPPED_WORDS), the hold bits and the
+  release of a window when its last job finishes.
+* Compressor. Groups of four REs with a shared exponent, words of two groups,
+  zero padding at CLOSE, stored bit for bit in a ring of 1,024 words for each
+  antenna.
+* Replay, descrambler and correlator. ``c_init`` per symbol, the Gold sequence
+  (Nc = 1600), the phase of every RE and lag, the sine table computed from
+  ``$sin``, 40-bit accumulators and the power of each lag.
+* Combiner and report. The mean of the four antennas' powers, the three largest
+  peaks of the job with the first of equal values kept ahead, the damaged and
+  incomplete flags, and the four beats.
+* Arbiter. ``choose`` takes the pending job of a carrier with the highest cell
+  priority, then the earliest deadline against the slot count, then the lowest
+  number, and copies its program. The test calls it where the arbiter chooses,
+  because the model has no cycle timing.
+
+A window can open only 40 cycles after it became eligible in the model, and
+every test leaves more than that. A pass that reads a word the model has not
+yet written fails the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - checks
+   * - ``+test=workload``
+     - both carriers capture a four-symbol comb-2 window of 273 PRBs (6,552
+       REs) and run five one-pass jobs each, queued back to back, while a
+       one-symbol window fills the rest of each ring. The first job of each
+       carrier must report within 400 cycles of the end of its capture, and
+       job 0 of each carrier, whose lag 1 sits on the strongest path of the
+       channel, must peak at that lag. Prints
+       ``FIGURE pass_cycles`` and fails above 6,700.
+   * - ``+test=overtake``
+     - passes issued before capture stall on it (comb 4 and comb 2, with idle
+       cycles in the ingress), a second window captures while a job replays the
+       first, and a pass after the capture gives the same report as the one
+       during it
+   * - ``+test=close_stall``
+     - a 4,914-RE window (three comb-2 symbols) whose last word is only written
+       at CLOSE, and a 62-RE window closed by the end of the gap, each read
+       during capture and again after the flush, with identical reports and no
+       incomplete flag. The first 4,914-RE report must come within 400 cycles
+       of CLOSE, which a pass started after the flush cannot do. A window that
+       is still opening when the gap ends closes empty, and a pass issued on it
+       is flagged incomplete
+   * - ``+test=drops``
+     - an 8,184-RE window that wraps onto a held window of 36 REs and drops 4
+       words, a job on the held window (unchanged data), a job past its window
+       (incomplete) and one over the dropped words (damaged), and windows of 3,
+       12 and 27 REs back to back
+   * - ``+test=ring_limit``
+     - oversized window programs (SLVERR, EVENTS[1], the register kept, also
+       through a byte strobe), a window that receives 8,400 REs and keeps 8,192
+       (damaged), a window that lands inside it and is dropped, and a pass of
+       8,192 REs
+   * - ``+test=lanes``
+     - unequal lane valids inside and outside windows on both carriers:
+       LANE_MISMATCH, the damaged flag, and a clean window after a damaged one.
+       Carrier 1 runs near full scale and the backpressure run near zero, which
+       takes the shared exponent to both ends of its range
+   * - ``+test=same_cycle``
+     - the same window and job on carrier 0 alone, carrier 1 alone, then both
+       together: each lead beat comes at the same cycle as alone, and the two
+       come in consecutive cycles
+   * - ``+test=backpressure``
+     - ``rpt_ready`` low for 3,000 cycles while six jobs of one to three passes
+       finish. The first two beats after it must be the lead beats of carrier
+       0 and then carrier 1. Random ``rpt_ready`` follows for four more jobs.
+       Carrier 1 carries a signal of a few LSBs
+   * - ``+test=axi``
+     - reset values, every listed field, byte strobes, unlisted and outside
+       offsets, read-only and write-1-to-clear registers, JOB_START rejections
+       (EVENTS[2]), arming a window that is not free, a write and a read of one
+       register in the same cycle, AW and W on different cycles, a second access
+       while a response waits, and 250 random accesses, a third of them
+       window programs near the size limit with random byte strobes
+   * - ``+test=core_reset``
+     - ``rst_n`` alone while one job runs, another is issued during capture and
+       a third waits: JOB_LOST, EVENTS[0], JOB_DONE kept, every window free, arm
+       dropped, programs and hold bits kept, counters zero, no report beat, and
+       an AXI write and read, an RE and ``rpt_ready`` in the first cycle after
+       release. A new capture and report then start from restarted counts
+   * - ``+test=register_reset``
+     - ``aresetn`` alone while a five-pass job runs, another waits and the other
+       carrier captures under an issued job: registers read zero, the issued
+       jobs report and set JOB_DONE, the waiting job is dropped, the held window
+       is released after its job, and the same first-cycle accesses
+   * - ``+test=priority``
+     - one batch ranked by cell priority, deadline and job number, sixteen
+       random jobs (passes, symbols, RE offsets, combs, PRS parameters, phases,
+       cells and deadlines) ranked in one batch per carrier, a signed
+       deadline that has wrapped, an urgent job started while a five-pass job
+       runs (reported after it), a JOB_CONFIG write to a running job (no
+       effect), the hold bit cleared while jobs on the window run (released
+       after the last), and equal powers on every lag (lags 0, 1 and 2 kept)
+
+Throughput figure
+-----------------
+
+The workload run records the cycle of every accepted lead beat. The interval
+between two consecutive lead beats of one carrier is measured over all ten
+reports of the run, and the longest one is printed as
+``FIGURE pass_cycles N``. The run fails above 6,700 cycles or when fewer than
+eight intervals were measured. ``rpt_ready`` is high throughout, so the figure
+is the pass time with its fill and drain.
+
+Latency measurement
+-------------------
+
+The two latency bounds need the slices' capture and output registers, which
+the signed testbench may not reach. ``scripts/latency.sh`` builds the same
+testbench with ``tb/latency_monitor.sv`` and two ``bind`` statements: a probe
+in every ``pme_slice`` on the capture register (``cap_valid_q``,
+``cap_data_q``) and on the ``lag_valid`` and ``lag_data`` ports, which come
+straight from the output register, and a monitor in ``pme_top`` on the ports.
+An implicit net in the bind statements stops the build, so a wrong name cannot
+go unnoticed. It runs ``+test=workload`` and ``+test=same_cycle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - measured from
+     - to
+     - pass
+   * - ingress, every slice
+     - the edge that takes an RE into the pin register
+     - the edge that takes it into the slice's capture register, counted
+       inclusively
+     - the same for all eight slices and every RE, at most 5
+   * - report, ``u_slice_0`` and ``u_slice_4``
+     - the slice output register holding the last lag beat of a job's last pass
+     - the lead beat of that job accepted on ``rpt_data``, with ``rpt_ready``
+       high all the while
+     - at most 5
+
+An RE is matched by its lane and its 32-bit value among the last 16 cycles of
+that lane. A run without matched REs or reports for any slice fails. For a
+netlist, ``--netlist FILE`` replaces the RTL by the files listed in ``FILE``
+(netlist and cell models), and the probe's signal names can be set with
+``CAP_DATA``, ``CAP_VALID``, ``LAG_DATA`` and ``LAG_VALID``. The script builds
+under ``build/tb/latency``. ``tests/cases/latency_skew.sh`` delays the probe of
+``u_slice_3`` by one cycle through ``--skew-slice 3``, and the script must then
+fail on unequal ingress latencies.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the following
+readings.
+
+* The slot and symbol counts of an RE include that RE's own strobes, so the RE
+  that carries ``ing_slot`` has symbol 0 and the first slot after ``rst_n`` has
+  slot count 1.
+* The core cycle count of a time stamp is checked for a constant offset from
+  the testbench's own count, since the specification fixes its origin only to
+  the release of ``rst_n``.
+* A larger CELL_PRIORITY value is a higher priority.
+* The peak list of a job starts empty, so equal powers keep the first three
+  lags.
+* Only a read at or beyond the length of a closed window is incomplete.
+* A window that is still opening when the gap ends is closed with no REs,
+  because no pass may wait on a capture that will never come. Its time stamp is
+  not checked.
+* WIN_STATUS damaged includes lane mismatches, the 8,192-RE limit and dropped
+  words.
+* JOB_START reads as zero.
+* EVENTS[0] is clear after power-up when ``rst_n`` is released before
+  ``aresetn``.
+* Status registers are read 24 cycles after the last report, so that the state
+  of the ``clk`` domain has reached the register file. After ``aresetn`` the
+  registers that show ``clk`` state are read only after the running jobs have
+  reported.
+
+Not covered
+-----------
+
+* Requests that meet in one exact cycle across the clock domains: JOB_START in
+  the cycle of the job's report, and a JOB_CONFIG write in the cycle in which
+  the arbiter copies it.
+* Saturation of LANE_MISMATCH and DROPPED_WORDS, and the 20-cycle bound of the
+  arbiter's choice.
+* Lane mismatches on the RE that opens or closes a window.
+* Accumulator overflow, reads of SRAM words that were never written, and
+  ``rpt_data`` held stable while ``rpt_ready`` is low (not required by the
+  interface manual).
+* The scan ports, which are held at zero.

@@ -111,3 +111,25 @@ Second review
      - serious
      - All passes of a job are issued before another job is chosen.
      - ``priority``
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The first top placement missed setup by 1.2 ns in the combiner, whose
+       single stage after the input register added four 46-bit powers, compared
+       the sum with three peaks and inserted it.
+     - serious
+     - The combiner adds in one stage and compares and inserts in the next, so
+       the report leaves five cycles after the last lag beat instead of four.
+       Five is within the bound, every path from a slice's last beat to
+       ``rpt_data`` keeps one length, and the parity rule still keeps the two
+       carriers' lead beats apart.
+     - latency script, ``same_cycle``, top placement

@@ -54,7 +54,7 @@ Reports
 
 The report interface is valid/ready at ``clk``, with a budget of 510 ps on
 ``rpt_data``, ``rpt_valid`` and ``rpt_ready``. With ``rpt_ready`` held high, the
-lead beat of a report leaves exactly four cycles after the last lag beat of the
+lead beat of a report leaves exactly five cycles after the last lag beat of the
 job left its slices, for every job of either carrier, so the DSP can align
 reports to the gap with one constant. Holding ``rpt_ready`` low for any length of
 time loses no report. It stops the slices at the end of their next pass and the

@@ -390,8 +390,8 @@ Latency and throughput
      - 5
    * - slice output register to ``rpt_data`` (west-most slice, ``rpt_ready``
        high)
-     - station, combiner input, combiner sum and peak, egress output
-     - 4
+     - station, combiner input, combiner sum, combiner peak, egress output
+     - 5
      - 5
 
 A pass of 6,552 REs (four comb-2 symbols of a 100 MHz carrier) takes 6,552
@@ -408,3 +408,47 @@ the slice pin, so about 100 ps of the period serve the wire and buffers
 outside and inside. Each side gets 500 ps, which leaves more than 400 ps for
 the wire inside the slice after clock-to-output or before setup, so the same
 budget holds in all eight placements.
+
+Floorplan
+---------
+
+The outlines are derived from the first synthesis of each level.
+
+The slice holds 37,420 standard cells at ``LAGS`` = 4. At 0.121 um2 a cell
+after synthesis, 0.007 um2 for the scan flops and about 10% for the clock
+tree and repair, they take 0.14 um2 each, 5,240 um2 in all. The four SRAMs
+take 4 x 16.72 x 84.0 = 5,618 um2. At 53% utilization the core is 20,490 um2,
+which at an aspect ratio of 1.5 gives a core of 175.4 x 116.9 um and, with a
+1.08 um margin, an outline of 177.6 x 119.1 um.
+
+The SRAMs stand against the north edge of the slice, flush with its west
+edge, as two facing pairs, MY then R0, with a 15 um channel inside each pair
+into which all SRAM pins open. The pairs span 2 x (2 x 16.72 + 15) = 96.9 um.
+The buffer manager sits in the channels and below them, and the correlator bank
+fills the south band and the east part of the slice, near the ``lag_*`` pins.
+No logic lies west of the SRAM row, because a cell there could reach the first
+channel only across a macro. The slice routes on M1 to M5. Its supply pins are
+M5 straps at a 5.4 um pitch, so the top's via stacks can land on every strap.
+
+The top places the slices in two rows of four, the upper row (carrier 0) in R0
+and the lower row (carrier 1) mirrored about the X axis (MX), so that the pins
+of every slice face the 12 um channel between the rows at the same x offsets.
+The columns are 12 um apart. The west strip holds the ingress, the schedulers,
+the arbiter and, at its north end, the AXI slave and register file. Its width
+is 40 um: the top's first synthesis gave 38,413 cells (planned 22,500), of which
+about 23,000 belong to the west units, about 4,000 um2, which a strip of 24 um
+at 70% density could not take. The east strip of 22 um holds the combiners and
+the report egress. With the slice outline above, the top is 4 x 177.6 + 3 x 12 +
+40 + 22 = 808.2 um wide and 2 x 119.1 + 12 plus margins = 254.6 um high, an
+aspect ratio of 3.2. Top signals route on M1 to M7 and cross the slices on M6
+and M7. M8 and M9 carry only the supply mesh.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge and runs as a trunk along the
+channel between the rows, with taps to the eight slice clock pins and to the
+register groups of the strips and stations. The top tree allows for the slice's
+insertion delay as its timing view gives it. Inside the slice the SRAM clock
+pins are hung on the register tree after it is built. The ``aclk`` tree is built
+to the ``clk`` insertion delay at the register file.

@@ -1,0 +1,87 @@
+set_units -time ps -capacitance fF
+
+# clk
+set clk_period 1017.25
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# aclk
+# aclk is divided by two from the clk source outside the engine, so it is created on its own port with
+# rising edges on every other clk edge, and every clk to aclk path stays a timed single-cycle path.
+create_clock -name aclk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports aclk]
+
+# uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# the two clock ports may arrive up to 20 ps apart at integration, so that offset is added to the
+# uncertainty of every path between clk and aclk
+set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 50 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# sign-off holds the scan enable and test mode low in this mode. The flow leaves them free so that
+# shift paths get hold repair, and cuts only the paths from the two ports, which are static here
+# and would otherwise have their 7,000-sink trees built for a 1 GHz arrival.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set bus_clock [at_mean_arrival aclk]
+
+# demodulator ingress
+set ingress [get_ports {ing_iq[*] ing_valid[*] ing_sym_start[*] ing_re_index[*] ing_slot[*] ing_gap[*]}]
+set_input_delay {*}$core_clock -max 410 $ingress
+set_input_delay {*}$core_clock -min 0 $ingress
+
+# report egress
+set_output_delay {*}$core_clock -max 510 [get_ports {rpt_data[*] rpt_valid}]
+set_output_delay {*}$core_clock -min 0 [get_ports {rpt_data[*] rpt_valid}]
+set_input_delay {*}$core_clock -max 510 [get_ports rpt_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports rpt_ready]
+
+# axi4-lite slave
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+  s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+  s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$bus_clock -max 915 $axi_inputs
+set_input_delay {*}$bus_clock -min 0 $axi_inputs
+set_output_delay {*}$bus_clock -max 915 $axi_outputs
+set_output_delay {*}$bus_clock -min 0 $axi_outputs
+
+# scan ports
+# scan data moves only in shift mode, which times these ports against its 5 ns clock. Here the chains
+# run from the south end of the west edge through slices at the far east end, so they are cut.
+set_input_delay {*}$core_clock -max 500 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# resets
+# rst_n asserts asynchronously and only clears the reset synchronizers in the west strip, so it is bounded
+# by a maximum delay from its port in place of a clocked budget, and has no hold check
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# aresetn likewise clears only the synchronizers at the north-west corner, so it takes the same bound
+set_max_delay 500 -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]

@@ -1,0 +1,70 @@
+FLOW_HOME ?= /opt/orfs/flow
+PME_TOP_WORK = $(CURDIR)/build/pme_top
+PME_TOP_STAMPS = $(PME_TOP_WORK)/stamps
+PME_TOP_RESULTS = $(PME_TOP_WORK)/results/asap7/pme_top/base
+PME_TOP_CONFIG = $(CURDIR)/flow/pme_top/config.mk
+
+# slice abstract
+PME_TOP_SLICE_DIR ?= $(CURDIR)/build/pme_slice/results/asap7/pme_slice/base
+PME_TOP_SLICE_TARGET ?= pme_slice-abstract
+PME_TOP_SLICE_VIEWS = $(PME_TOP_SLICE_DIR)/pme_slice.lef $(PME_TOP_SLICE_DIR)/pme_slice_ss.lib $(PME_TOP_SLICE_DIR)/pme_slice_ff.lib
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here
+PME_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PME_TOP_VARS = DESIGN_CONFIG=$(PME_TOP_CONFIG) WORK_HOME=$(PME_TOP_WORK) NUM_CORES=4 \
+  DONT_USE_CELLS='$(PME_TOP_DONT_USE)' \
+  SLICE_LEF=$(PME_TOP_SLICE_DIR)/pme_slice.lef \
+  SLICE_LIB_SS=$(PME_TOP_SLICE_DIR)/pme_slice_ss.lib \
+  SLICE_LIB_FF=$(PME_TOP_SLICE_DIR)/pme_slice_ff.lib \
+  $(PME_TOP_EXTRA_VARS)
+PME_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(PME_TOP_VARS)
+
+PME_TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+PME_TOP_SYNTH_INPUTS = $(PME_TOP_RTL) constraints/pme_top_func.sdc flow/pme_top/parasitics.tcl $(PME_TOP_SLICE_VIEWS)
+PME_TOP_FLOORPLAN_INPUTS = $(PME_TOP_STAMPS)/synth $(foreach hook,pins scan slices fences pdn,flow/pme_top/$(hook).tcl)
+PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre.tcl flow/pme_top/global_place_post.tcl
+
+# each stage hashes its own section of the settings, so that a placement setting reruns placement only
+PME_TOP_SYNTH_SETTINGS = sed '/^\# floorplan/,$$d' $(PME_TOP_CONFIG)
+PME_TOP_FLOORPLAN_SETTINGS = sed -n '/^\# floorplan/,/^\# placement/p' $(PME_TOP_CONFIG)
+PME_TOP_PLACE_SETTINGS = sed -n '/^\# placement/,$$p' $(PME_TOP_CONFIG)
+
+# A stage runs again when the hash of its inputs' content, its settings and the variables it was run
+# with differs from the one stamped after its last good run. Dates are ignored, so the ORFS do- targets are used.
+define pme_top_stage
+	@mkdir -p $(PME_TOP_STAMPS)
+	@hash=$$( { sha256sum $(2); $(4); echo "$(PME_TOP_VARS)"; } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(PME_TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "pme_top $(1): up to date"; \
+	else \
+	  rm -f $(PME_TOP_STAMPS)/$(1) && \
+	  $(PME_TOP_ORFS) clean_$(1) && \
+	  $(PME_TOP_ORFS) $(3) && \
+	  echo $$hash > $(PME_TOP_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: pme_top-synth pme_top-floorplan pme_top-place pme_top-picture pme_top-check
+
+pme_top-synth: $(PME_TOP_SLICE_TARGET)
+	$(call pme_top_stage,synth,$(PME_TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(PME_TOP_SYNTH_SETTINGS))
+
+pme_top-floorplan: pme_top-synth
+	$(call pme_top_stage,floorplan,$(PME_TOP_FLOORPLAN_INPUTS),do-floorplan,$(PME_TOP_FLOORPLAN_SETTINGS))
+
+pme_top-place: pme_top-floorplan
+	$(call pme_top_stage,place,$(PME_TOP_PLACE_INPUTS),do-place,$(PME_TOP_PLACE_SETTINGS))
+
+PME_TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PME_TOP_SLICE_DIR)/pme_slice.lef
+
+pme_top-picture: pme_top-place
+	$(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pme_top/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$(PME_TOP_WORK)/pme_top_placed.def
+	PICTURE_LEFS="$(PME_TOP_PICTURE_LEFS)" PICTURE_DEF=$(PME_TOP_WORK)/pme_top_placed.def \
+	  PICTURE_PNG=$(PME_TOP_WORK)/pme_top_placed.png klayout -zz -r flow/pme_top/picture.py
+
+pme_top-check: pme_top-place
+	$(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan

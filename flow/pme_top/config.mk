@@ -1,0 +1,81 @@
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/pme_top
+
+export PLATFORM = asap7
+export DESIGN_NAME = pme_top
+export DESIGN_NICKNAME = pme_top
+
+# slice abstract
+export SLICE_LEF ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/pme_slice.lef
+export SLICE_LIB_SS ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/pme_slice_ss.lib
+export SLICE_LIB_FF ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/pme_slice_ff.lib
+export ADDITIONAL_LIBS = $(SLICE_LIB_SS)
+
+# corners
+export CORNER = WC
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SS_LIB_FILES) $(SLICE_LIB_SS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FF_LIB_FILES) $(SLICE_LIB_FF)
+
+# threshold voltages
+# synthesis maps to LVT and RVT alone, and SLVT is loaded for timing repair only, because mapping
+# to all three put 32% of the cells in SLVT against the specification's 28%
+export ASAP7_USE_VT = LVT RVT
+SLVT_SS_LIB_FILES = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+SLVT_FF_LIB_FILES = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/pme_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+
+# floorplan
+# west strip, column pitch and rows follow the slice outline in its LEF
+export WEST_STRIP = 40
+export EAST_STRIP = 22
+export SLICE_CHANNEL = 12
+export EDGE_MARGIN = 2.16
+export ROW_HEIGHT = 0.27
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF) 2>/dev/null)
+TOP_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{ printf "%.3f", $(WEST_STRIP) + 4 * $$1 + 3 * $(SLICE_CHANNEL) + $(EAST_STRIP) }')
+TOP_CORE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{ rows = (2 * $$2 + $(SLICE_CHANNEL)) / $(ROW_HEIGHT); printf "%.3f", (rows == int(rows) ? rows : int(rows) + 1) * $(ROW_HEIGHT) }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(shell awk 'BEGIN { printf "%.3f", $(TOP_CORE_HEIGHT) + 2 * $(EDGE_MARGIN) }')
+export CORE_AREA = 1.08 $(EDGE_MARGIN) $(shell awk 'BEGIN { printf "%.3f %.3f", $(TOP_WIDTH) - 1.08, $(TOP_CORE_HEIGHT) + $(EDGE_MARGIN) }')
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/fences.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.70
+# cells still in overflow at the end of global placement sit over the slices, so it converges further
+# than the stock 0.1
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+# cells that the global placer leaves over a slice can be up to half a slice height from a row,
+# beyond the legalizer's default reach (DPL-0036 on 716 cells)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
+# the placement optimizer after legalization moved 14 station registers out of their fences (DPL-0033)
+export ENABLE_DPO = 0
+# the routability mode of the global placer read the channels as overflowing, inflated the cells
+# by 68% and diverged (GPL-0307), so congestion is judged by a global route of the placed top instead
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,62 @@
+include = "signoff/pme_top.limits.toml"
+design = "designs/pme_top.json"
+patience = 4
+
+[files]
+synth = "build/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
+odb = "build/pme_top/results/asap7/pme_top/base/6_final.odb"
+gds = "build/pme_top/results/asap7/pme_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "pme_slice"
+lef = "build/pme_slice/results/asap7/pme_slice/base/pme_slice.lef"
+gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
+lib = { slow = "build/pme_slice/results/asap7/pme_slice/base/pme_slice_ss.lib", fast = "build/pme_slice/results/asap7/pme_slice/base/pme_slice_ff.lib" }
+
+# drivers and loads of the top ports: the neighbour abuts, so a mid-size driver and a pin plus about 30 um of wire
+[[timing.port]]
+name = ["ing_*", "rpt_ready", "s_axi_*", "scan_en", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = ["rpt_data*", "rpt_valid", "s_axi_awready", "s_axi_wready", "s_axi_bresp*", "s_axi_bvalid", "s_axi_arready", "s_axi_rdata*", "s_axi_rresp*", "s_axi_rvalid"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after placement and joined to the slices' chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers in each domain that uses them"

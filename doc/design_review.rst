@@ -25,30 +25,31 @@ First review
      - The slice carries out window commands on arrival. At most two passes are
        outstanding per carrier, counted at the combiner, so ``job_ready`` falls
        only on a fault. The scheduler has priority on the channel.
-     - ``overtake`` (CLOSE during a stall), command model
+     - ``close_stall``, ``overtake``, command model
    * - A ``clk``/``aclk`` transfer has one end in each reset domain, so a
        reset of one side repeats or takes a transfer.
      - serious
      - Either reset clears both ends of every transfer. Each reset is
        synchronized into the other domain for that purpose.
-     - ``reset_core``, ``reset_axi``
+     - ``core_reset``, ``register_reset``
    * - Windows counted in single REs leave REs in the compressor and write
        buffer, and later windows start inside a word.
      - serious
      - Windows start on word boundaries. CLOSE flushes with padding and the
        pointer and mirror round up to a word.
-     - ``lengths``, pipeline model
+     - ``close_stall`` and ``lanes`` (lengths not a multiple of 8), pipeline
+       model
    * - Lane valids that differ within a carrier move one slice's addresses
        away from the mirror.
      - serious
      - One ``cap_valid`` per carrier, the AND of the four lane valids inside the
        window. A mismatch is counted and marks the window damaged.
-     - ``lengths`` (unequal lane valids)
+     - ``lanes`` (unequal lane valids)
    * - A window longer than the ring overwrites its own start.
      - serious
      - A window program over 8,192 REs is rejected. A window that reaches 8,192
        REs drops the rest and is marked damaged.
-     - ``drops`` (ring size), ``program`` (oversized program)
+     - ``ring_limit`` (a window of 8,192 REs and oversized programs)
    * - Report egress arbitration makes the report latency 4 or 5 cycles.
      - serious
      - Lead beats preempt continuation beats, and the slices of carrier c end a
@@ -89,7 +90,7 @@ Second review
      - After CLOSE a read below the final length waits until the flush has
        committed the word. Only reads at or beyond it skip the wait and flag
        the pass incomplete.
-     - ``overtake`` (4,914-RE window), pipeline model
+     - ``close_stall`` (4,914-RE window), pipeline model
    * - A registered scan enable beside each slice stops the slices from
        capturing test responses.
      - serious
@@ -100,7 +101,7 @@ Second review
      - serious
      - Programs are copied into the ``clk`` domain at a job's first pass and at
        a window's OPEN. Unissued jobs erased by ``aresetn`` count as finished.
-     - ``reset_axi``
+     - ``register_reset``
    * - A finished pass overwrites lag powers still waiting to leave under
        backpressure.
      - serious

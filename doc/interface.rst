@@ -11,9 +11,9 @@ Top-level ports
 ---------------
 
 Every functional input of the top except ``rpt_ready`` is registered at the
-pin, and every output comes from a register. ``rpt_ready`` drives the hold
-selection of the egress output registers through one gate, so that a report
-beat can leave in every cycle under the usual valid and ready rule.
+pin, and every output comes from a register. ``rpt_ready`` reaches the enable of
+the egress output register through two gates, so that a report beat can leave
+in every cycle under the usual valid and ready rule.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +482,10 @@ reads zero.
      - ``[15:0]`` deadline, in slots of the job's carrier
 
 The listed blocks are 0x000 to 0x027, 0x040 to 0x0BF and 0x100 to 0x2FF.
-Reads of WIN_CONTROL arm, WIN_STATUS, JOB_BUSY and the two counters show state
-of the ``clk`` domain, sampled at the ``aclk`` edge that ends the read.
+A read takes two ``aclk`` cycles from the address to ``s_axi_rvalid``. Reads
+of WIN_CONTROL arm, WIN_STATUS, JOB_BUSY and the two counters show state of the
+``clk`` domain, sampled at the ``aclk`` edge after the one that accepts the
+address.
 
 A write of WIN_CONFIG whose window would hold more than 8,192 REs (symbols x
 PRB count x 12 / comb) is rejected: the register keeps its value, the response

@@ -212,7 +212,7 @@ module pme_top (
   logic [1:0][15:0] slot_count;
   logic [1:0] command_request;
   logic [1:0][47:0] command_beat;
-  logic [1:0] command_accept;
+  logic [1:0] command_room;
   logic [1:0] open_waiting;
   logic [1:0] pass_request;
   logic [1:0][47:0] pass_beat;
@@ -240,7 +240,7 @@ module pme_top (
       .window_busy(window_busy[4*c+3:4*c]),
       .command_request(command_request[c]),
       .command_beat(command_beat[c]),
-      .command_accept(command_accept[c]),
+      .command_room(command_room[c]),
       .channel_idle(channel_idle[c]),
       .open_waiting(open_waiting[c]),
       .cap_valid(cap_valid[c]),
@@ -261,7 +261,7 @@ module pme_top (
       .reset(reset),
       .command_request(command_request[c]),
       .command_beat(command_beat[c]),
-      .command_accept(command_accept[c]),
+      .command_room(command_room[c]),
       .pass_request(pass_request[c]),
       .pass_beat(pass_beat[c]),
       .pass_block(open_waiting[c]),

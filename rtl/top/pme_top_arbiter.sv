@@ -61,8 +61,10 @@ module pme_top_arbiter
   logic [15:0] pending;
   logic [15:0] finishing;
   logic [15:0] copied_job;
+  logic [15:0] busy_next;
 
   assign pending = busy & ~issued;
+  assign busy_next = ((busy | start) & ~finishing) & ~(axi_reset ? pending : 16'd0);
 
   always_comb begin
     finishing = '0;
@@ -86,12 +88,25 @@ module pme_top_arbiter
     assign job_window[j] = issued[j] ? issued_window[j] : config_window[j];
   end
 
+  // window_busy is registered from the next busy bits, so it changes together
+  // with busy. The issued bits may lag by one cycle, because at a copy the
+  // issued window equals the configured window read in that cycle.
+  logic [7:0] busy_windows;
+
   always_comb begin
-    window_busy = '0;
+    busy_windows = '0;
     for (int j = 0; j < JOBS; j++) begin
-      if (busy[j]) begin
-        window_busy[job_window[j]] = 1'b1;
+      if (busy_next[j]) begin
+        busy_windows[job_window[j]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_busy <= '0;
+    end else begin
+      window_busy <= busy_windows;
     end
   end
 
@@ -118,25 +133,27 @@ module pme_top_arbiter
   assign scan_start = !scanning && !axi_reset && current_valid != 2'b11 && pending != 16'd0;
 
   // scan stage one: fields of one job
-  logic stage_valid;
+  logic stage_eligible;
   logic stage_last;
   logic [3:0] stage_job;
   logic stage_carrier;
-  logic [2:0] stage_window;
-  logic [3:0] stage_cell;
+  logic [3:0] stage_priority;
   logic [15:0] stage_slack;
   logic [2:0] scan_window;
-  logic [3:0] scan_cell;
+  logic [2:0] scan_state;
+  logic scan_eligible;
 
   assign scan_window = config_window[scan_index];
-  assign scan_cell = config_cell[scan_index];
+  assign scan_state = window_state[scan_window];
+  assign scan_eligible = scanning && scan_issue && snapshot[scan_index] && participant[scan_window[2]]
+    && (scan_state == OPENING || scan_state == CAPTURING || scan_state == CLOSED);
 
   always_ff @(posedge clk) begin
     if (reset || axi_reset) begin
-      stage_valid <= 1'b0;
+      stage_eligible <= 1'b0;
       stage_last <= 1'b0;
     end else begin
-      stage_valid <= scanning && scan_issue;
+      stage_eligible <= scan_eligible;
       stage_last <= scanning && scan_issue && scan_index == 4'd15;
     end
   end
@@ -144,8 +161,7 @@ module pme_top_arbiter
   always_ff @(posedge clk) begin
     stage_job <= scan_index;
     stage_carrier <= scan_window[2];
-    stage_window <= scan_window;
-    stage_cell <= scan_cell;
+    stage_priority <= cell_priority[config_cell[scan_index]];
     stage_slack <= job_config4[scan_index] - slot_snapshot[scan_window[2]];
   end
 
@@ -154,14 +170,9 @@ module pme_top_arbiter
   logic [1:0][3:0] best_job;
   logic [1:0][3:0] best_priority;
   logic [1:0][15:0] best_slack;
-  logic [3:0] stage_priority;
-  logic stage_eligible;
   logic stage_better;
   logic scan_done;
 
-  assign stage_priority = cell_priority[stage_cell];
-  assign stage_eligible = stage_valid && snapshot[stage_job] && participant[stage_carrier]
-    && (window_state[stage_window] == OPENING || window_state[stage_window] == CAPTURING || window_state[stage_window] == CLOSED);
   assign stage_better = !best_valid[stage_carrier] || stage_priority > best_priority[stage_carrier]
     || (stage_priority == best_priority[stage_carrier] && $signed(stage_slack) < $signed(best_slack[stage_carrier]));
 
@@ -214,7 +225,7 @@ module pme_top_arbiter
   logic copy_live;
 
   logic [1:0][1:0] program_window;
-  logic [1:0][7:0] program_passes;
+  logic [1:0][7:0] program_last_pass;
   logic [1:0][3:0] program_symbols;
   logic [1:0] program_comb;
   logic [1:0][1:0] program_comb_offset;
@@ -227,6 +238,7 @@ module pme_top_arbiter
   logic [1:0][11:0] program_first_index;
   logic [1:0][15:0] program_step;
   logic [1:0][15:0] phase;
+  logic [1:0][15:0] phase_advanced;
   logic [1:0][15:0] phase_increment;
   logic [1:0][7:0] pass_number;
   logic [1:0][1:0] beat_index;
@@ -253,9 +265,9 @@ module pme_top_arbiter
       .clk(clk),
       .test_enable(test_enable),
       .enable(copy && copy_carrier == 1'(c)),
-      .d({copy_program[111:16], 16'(copy_program[31:16] * LAGS)}),
+      .d({copy_program[111:97], copy_program[96:89] - 8'd1, copy_program[88:16], 16'(copy_program[31:16] * LAGS)}),
       .q({program_window[c], program_first_symbol[c], program_sequence[c], program_comb_offset[c], program_comb[c],
-        program_symbols[c], program_passes[c], program_res[c], program_offset[c], program_first_index[c],
+        program_symbols[c], program_last_pass[c], program_res[c], program_offset[c], program_first_index[c],
         program_slot[c], program_identity[c], program_step[c], phase_increment[c]})
     );
   end
@@ -303,7 +315,7 @@ module pme_top_arbiter
       case (beat_index[c])
         2'd0: pass_beat[c] = {BEAT_PASS0, program_window[c], program_offset[c], program_res[c], program_symbols[c],
           program_comb[c], program_comb_offset[c], program_sequence[c], current_job[c],
-          pass_number[c] == program_passes[c] - 8'd1, 1'(c), 2'b00};
+          pass_number[c] == program_last_pass[c], 1'(c), 2'b00};
         2'd1: pass_beat[c] = {BEAT_PASS1, program_identity[c], program_slot[c], program_first_symbol[c],
           program_first_index[c], pass_number[c]};
         default: pass_beat[c] = {BEAT_PASS2, phase[c], program_step[c], 12'd0};
@@ -346,7 +358,7 @@ module pme_top_arbiter
           beat_index[c] <= beat_index[c] == 2'd2 ? 2'd0 : beat_index[c] + 2'd1;
           if (beat_index[c] == 2'd2) begin
             pass_number[c] <= pass_number[c] + 8'd1;
-            if (pass_number[c] == program_passes[c] - 8'd1) begin
+            if (pass_number[c] == program_last_pass[c]) begin
               current_valid[c] <= 1'b0;
             end
           end
@@ -355,14 +367,21 @@ module pme_top_arbiter
     end
   end
 
+  // phase base of the next pass, ready long before the PASS2 beat of this one is taken
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
+      phase_advanced[c] <= phase[c] + phase_increment[c];
       if (copy && copy_carrier == 1'(c)) begin
         phase[c] <= copy_program[15:0];
       end else if (pass_accept[c] && beat_index[c] == 2'd2) begin
-        phase[c] <= phase[c] + phase_increment[c];
+        phase[c] <= phase_advanced[c];
       end
     end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : phase_check
+    phase_settled: assert property (@(posedge clk) disable iff (reset)
+      !(pass_accept[c] && beat_index[c] == 2'd2) || phase_advanced[c] == phase[c] + phase_increment[c]);
   end
 
 endmodule

@@ -31,7 +31,7 @@ module pme_top_combiner
   // lag_ready falls with the last beat of a job and stays low while its report
   // waits. A slice presents at most one beat every two cycles, so at most three
   // beats follow that one. A job has at least LAGS (4 or more) beats, so none of
-  // them ends a job, the sum stage never waits and the input stage needs one entry.
+  // them ends a job, the peak stage never waits and the input stage needs one entry.
 
   // input stage
   logic [3:0] head_valid;
@@ -68,9 +68,35 @@ module pme_top_combiner
     head_pass <= lag_data[0][62:55];
   end
 
-  // sum and peaks
-  logic [43:0] combined;
-  logic [10:0] lag_identity;
+  // sum
+  logic sum_valid;
+  logic [43:0] sum_power;
+  logic [10:0] sum_identity;
+  logic sum_last_lag;
+  logic sum_last_pass;
+  logic [3:0] sum_job;
+  logic sum_damaged;
+  logic sum_incomplete;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= head_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_power <= 44'((46'(head_power[0]) + 46'(head_power[1]) + 46'(head_power[2]) + 46'(head_power[3])) >> 2);
+    sum_identity <= {head_pass, head_lag};
+    sum_last_lag <= head_last_lag;
+    sum_last_pass <= head_last_pass;
+    sum_job <= head_job;
+    sum_damaged <= head_damaged != 4'd0;
+    sum_incomplete <= head_incomplete != 4'd0;
+  end
+
+  // peaks
   logic [2:0] peak_valid;
   logic [2:0][43:0] peak_power;
   logic [2:0][10:0] peak_identity;
@@ -85,32 +111,30 @@ module pme_top_combiner
   logic beat;
   logic last_beat;
 
-  assign combined = 44'((46'(head_power[0]) + 46'(head_power[1]) + 46'(head_power[2]) + 46'(head_power[3])) >> 2);
-  assign lag_identity = {head_pass, head_lag};
-  assign beat = head_valid[0];
-  assign last_beat = beat && head_last_lag && head_last_pass;
-  assign next_damaged = damaged || head_damaged != 4'd0;
-  assign next_incomplete = incomplete || head_incomplete != 4'd0;
+  assign beat = sum_valid;
+  assign last_beat = beat && sum_last_lag && sum_last_pass;
+  assign next_damaged = damaged || sum_damaged;
+  assign next_incomplete = incomplete || sum_incomplete;
 
   // an equal value ranks below the one that came first
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      above[k] = !peak_valid[k] || combined > peak_power[k];
+      above[k] = !peak_valid[k] || sum_power > peak_power[k];
     end
     next_power = peak_power;
     next_identity = peak_identity;
     next_valid = peak_valid;
     if (above[0]) begin
-      next_power = {peak_power[1], peak_power[0], combined};
-      next_identity = {peak_identity[1], peak_identity[0], lag_identity};
+      next_power = {peak_power[1], peak_power[0], sum_power};
+      next_identity = {peak_identity[1], peak_identity[0], sum_identity};
       next_valid = {peak_valid[1], peak_valid[0], 1'b1};
     end else if (above[1]) begin
-      next_power[2:1] = {peak_power[1], combined};
-      next_identity[2:1] = {peak_identity[1], lag_identity};
+      next_power[2:1] = {peak_power[1], sum_power};
+      next_identity[2:1] = {peak_identity[1], sum_identity};
       next_valid[2:1] = {peak_valid[1], 1'b1};
     end else if (above[2]) begin
-      next_power[2] = combined;
-      next_identity[2] = lag_identity;
+      next_power[2] = sum_power;
+      next_identity[2] = sum_identity;
       next_valid[2] = 1'b1;
     end
   end
@@ -141,7 +165,7 @@ module pme_top_combiner
       pass_finished <= 1'b0;
       job_finished <= 1'b0;
     end else begin
-      pass_finished <= beat && head_last_lag;
+      pass_finished <= beat && sum_last_lag;
       job_finished <= report_done;
       lag_ready <= !last_beat && (!report_busy || report_done);
 
@@ -180,7 +204,7 @@ module pme_top_combiner
     .clk(clk),
     .test_enable(test_enable),
     .enable(last_beat),
-    .d({head_job, job_windows[head_job], next_damaged, next_incomplete, next_power, next_identity}),
+    .d({sum_job, job_windows[sum_job], next_damaged, next_incomplete, next_power, next_identity}),
     .q({report_job, report_window, report_damaged, report_incomplete, report_power, report_identity})
   );
 

@@ -14,28 +14,32 @@ module pme_top_egress (
 );
 
   // lead beats first, carrier 0 before carrier 1
+  logic [1:0] taken;
+  logic [1:0] waiting;
   logic [1:0] lead;
+  logic select;
   logic free;
   logic push;
-  logic select;
-  logic [63:0] push_data;
 
-  assign lead = report_valid & report_lead;
-  assign select = lead[0] ? 1'b0 : lead[1] ? 1'b1 : !report_valid[0];
-  assign push_data = report_beat[select];
-
-  // The beat is chosen only when the output register frees, so a lead beat that
-  // arrives during backpressure still overtakes every continuation beat. This
-  // puts rpt_ready ahead of the combiners' report registers in the east strip.
+  // The take reaches the combiner a cycle late through a register, so the beat
+  // just taken is masked while the combiner still shows it. rpt_ready decides
+  // only whether the output register loads.
+  assign waiting = report_valid & ~taken;
+  assign lead = waiting & report_lead;
+  assign select = lead[0] ? 1'b0 : lead[1] ? 1'b1 : !waiting[0];
   assign free = !rpt_valid || rpt_ready;
-  assign push = free && report_valid != 2'd0;
-  assign report_take = push ? 2'(1) << select : 2'd0;
+  assign push = free && waiting != 2'd0;
+  assign report_take = taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rpt_valid <= 1'b0;
-    end else if (free) begin
-      rpt_valid <= push;
+      taken <= '0;
+    end else begin
+      taken <= push ? 2'(1) << select : 2'd0;
+      if (free) begin
+        rpt_valid <= waiting != 2'd0;
+      end
     end
   end
 
@@ -43,7 +47,7 @@ module pme_top_egress (
     .clk(clk),
     .test_enable(test_enable),
     .enable(push),
-    .d(push_data),
+    .d(report_beat[select]),
     .q(rpt_data)
   );
 

@@ -310,6 +310,7 @@ module pme_top_registers (
   logic read_ready;
   logic read_accept;
   logic read_apply;
+  logic read_final;
   logic [9:0] read_word;
   logic rvalid;
   logic [1:0] rresp;
@@ -321,15 +322,17 @@ module pme_top_registers (
     if (reset || core_reset) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= s_axi_arvalid && !read_ready && !read_apply && !rvalid;
+      read_ready <= s_axi_arvalid && !read_ready && !read_apply && !read_final && !rvalid;
     end
   end
 
   always_ff @(posedge aclk) begin
     if (reset) begin
       read_apply <= 1'b0;
+      read_final <= 1'b0;
     end else begin
       read_apply <= read_accept;
+      read_final <= read_apply;
     end
   end
 
@@ -339,26 +342,27 @@ module pme_top_registers (
     end
   end
 
-  // read multiplexer
+  // read, first stage: one partial word from the register file and one from the clk domain
   logic [2:0] read_window;
   logic [3:0] read_job;
-  logic [31:0] read_value;
+  logic read_in_windows;
+  logic [7:0] read_status;
+  logic [7:0] read_control;
+  logic [3:0][31:0] window_words;
+  logic [7:0][31:0] job_words;
+  logic [31:0] program_value;
+  logic [31:0] state_value;
+  logic [31:0] read_program;
+  logic [31:0] read_state;
 
   assign read_window = 3'((read_word - 10'd16) >> 2);
   assign read_job = 4'((read_word - 10'd64) >> 3);
-
-  // one-hot and-or selection over the windows and jobs
-  logic [3:0][31:0] window_words;
-  logic [7:0][31:0] job_words;
+  assign read_in_windows = read_word >= 10'd16 && read_word < 10'd48;
 
   always_comb begin
     window_words = '0;
     for (int i = 0; i < 8; i++) begin
-      window_words |= {128{read_window == 3'(i)}} & {
-        32'd0,
-        {4'd0, window_base[i], window_damaged[i], window_count[i], window_state[i]},
-        {30'd0, window_hold[i], window_state[i] == ARMED || arm_outstanding[i]},
-        {3'd0, window_config[i]}};
+      window_words |= {128{read_window == 3'(i)}} & {64'd0, {30'd0, window_hold[i], 1'b0}, {3'd0, window_config[i]}};
     end
     job_words = '0;
     for (int j = 0; j < 16; j++) begin
@@ -373,24 +377,41 @@ module pme_top_registers (
   end
 
   always_comb begin
-    read_value = '0;
+    program_value = '0;
     if (read_word < 10'd10) begin
       case (read_word[3:0])
-        4'd1: read_value = {16'd0, job_busy};
-        4'd2: read_value = {16'd0, job_done};
-        4'd3: read_value = {16'd0, job_lost};
-        4'd4: read_value = {29'd0, events};
-        4'd5: read_value = lane_mismatch;
-        4'd6: read_value = dropped_words;
-        4'd8: read_value = cell_priority[7:0];
-        4'd9: read_value = cell_priority[15:8];
-        default: read_value = '0;
+        4'd1: program_value = {16'd0, job_busy};
+        4'd2: program_value = {16'd0, job_done};
+        4'd3: program_value = {16'd0, job_lost};
+        4'd4: program_value = {29'd0, events};
+        4'd8: program_value = cell_priority[7:0];
+        4'd9: program_value = cell_priority[15:8];
+        default: program_value = '0;
       endcase
-    end else if (read_word >= 10'd16 && read_word < 10'd48) begin
-      read_value = window_words[read_word[1:0]];
+    end else if (read_in_windows) begin
+      program_value = window_words[read_word[1:0]];
     end else if (read_word >= 10'd64 && read_word < 10'd192) begin
-      read_value = job_words[read_word[2:0]];
+      program_value = job_words[read_word[2:0]];
     end
+  end
+
+  // the clk-domain state passes only an and-or level before its register
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      read_status[i] = read_in_windows && read_window == 3'(i) && read_word[1:0] == 2'd2;
+      read_control[i] = read_in_windows && read_window == 3'(i) && read_word[1:0] == 2'd1;
+    end
+    state_value = ({32{read_word == 10'd5}} & lane_mismatch) | ({32{read_word == 10'd6}} & dropped_words);
+    for (int i = 0; i < 8; i++) begin
+      state_value |= {32{read_status[i]}} & {4'd0, window_base[i], window_damaged[i], window_count[i], window_state[i]};
+      state_value[0] |= read_control[i] && (window_state[i] == ARMED || arm_outstanding[i]);
+    end
+  end
+
+  // read_word holds until the response is taken, so these need no enable
+  always_ff @(posedge aclk) begin
+    read_program <= program_value;
+    read_state <= state_value;
   end
 
   // read response
@@ -398,7 +419,7 @@ module pme_top_registers (
     if (reset) begin
       rvalid <= 1'b0;
       rresp <= OKAY;
-    end else if (read_apply) begin
+    end else if (read_final) begin
       rvalid <= 1'b1;
       rresp <= listed(read_word) ? OKAY : SLVERR;
     end else if (s_axi_rready) begin
@@ -406,9 +427,10 @@ module pme_top_registers (
     end
   end
 
+  // read, second stage
   always_ff @(posedge aclk) begin
-    if (read_apply) begin
-      rdata <= read_value;
+    if (read_final) begin
+      rdata <= read_program | read_state;
     end
   end
 

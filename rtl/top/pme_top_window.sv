@@ -20,7 +20,7 @@ module pme_top_window
 
   output logic command_request,
   output logic [47:0] command_beat,
-  input  logic command_accept,
+  input  logic command_room,
   input  logic channel_idle,
   output logic open_waiting,
 
@@ -178,15 +178,23 @@ module pme_top_window
 
   assign drop = word_event && word_inside != 4'd0;
 
+  // status counters, one cycle behind their events
+  logic mismatch_seen;
+  logic drop_seen;
+
   always_ff @(posedge clk) begin
     if (reset || axi_reset) begin
+      mismatch_seen <= 1'b0;
+      drop_seen <= 1'b0;
       lane_mismatch <= '0;
       dropped_words <= '0;
     end else begin
-      if (mismatch && lane_mismatch != 16'hffff) begin
+      mismatch_seen <= mismatch;
+      drop_seen <= drop;
+      if (mismatch_seen && lane_mismatch != 16'hffff) begin
         lane_mismatch <= lane_mismatch + 16'd1;
       end
-      if (drop && dropped_words != 16'hffff) begin
+      if (drop_seen && dropped_words != 16'hffff) begin
         dropped_words <= dropped_words + 16'd1;
       end
     end
@@ -204,10 +212,16 @@ module pme_top_window
   logic release_request;
   logic open_request;
   logic open_accept;
+  logic [3:0] hold;
+
+  // hold bits of the register file, retimed into clk
+  always_ff @(posedge clk) begin
+    hold <= window_hold;
+  end
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      releasable[w] = window_state[w] == CLOSED && !window_hold[w] && !window_busy[w] && !(close_pending && close_window == 2'(w));
+      releasable[w] = window_state[w] == CLOSED && !hold[w] && !window_busy[w] && !(close_pending && close_window == 2'(w));
       armed[w] = window_state[w] == ARMED;
     end
   end
@@ -219,7 +233,7 @@ module pme_top_window
   assign close_request = close_pending && !close_hold;
   assign release_request = releasable != 4'd0;
   assign open_request = !active && !close_pending && gap && armed != 4'd0 && !axi_reset;
-  assign open_accept = command_accept && !close_request && !release_request;
+  assign open_accept = command_room && open_request && !close_request && !release_request;
   assign command_request = close_request || release_request || open_request;
   assign open_waiting = active && !accepted;
 
@@ -270,8 +284,10 @@ module pme_top_window
         symbol_index <= index_next[3:0];
       end
 
-      if (capture) begin
-        window_count[active_window] <= active_count + 14'd1;
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (capture && active_window == 2'(w)) begin
+          window_count[w] <= window_count[w] + 14'd1;
+        end
       end
       if (overflow || mismatch) begin
         window_damaged[active_window] <= 1'b1;
@@ -288,10 +304,10 @@ module pme_top_window
         close_window <= active_window;
       end
 
-      if (command_accept && close_request) begin
+      if (command_room && close_request) begin
         close_pending <= 1'b0;
       end
-      if (command_accept && !close_request && release_request) begin
+      if (command_room && !close_request && release_request) begin
         window_state[release_window] <= FREE;
       end
       if (open_accept) begin

@@ -503,7 +503,7 @@ module pme_top_unit_tb;
           int j;
           j = int'(rpt_data[60:57]);
           if (cycle - ready_low_since > 8) begin
-            check(cycle - last_lag_cycle[c][j] == 4, $sformatf("report latency of job %0d is %0d cycles", j, cycle - last_lag_cycle[c][j]));
+            check(cycle - last_lag_cycle[c][j] == 5, $sformatf("report latency of job %0d is %0d cycles", j, cycle - last_lag_cycle[c][j]));
             latency_checked++;
           end
           reports_seen++;

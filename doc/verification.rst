@@ -250,6 +250,60 @@ readings.
   registers that show ``clk`` state are read only after the running jobs have
   reported.
 
+Slice testbench
+---------------
+
+The slice is signed off with the top-level testbench standing where its first
+copy sits, and the mutation check plants its faults in that copy. Some faults
+of one slice cannot be seen at the top, because the combiner ORs the flags of a
+carrier's four slices and the arbiter never sends a PASS while one waits in the
+slice's staging register. ``tb/pme_slice_tb.sv`` (module ``pme_slice_tb``)
+therefore drives one slice alone at its ports, from the specification, and is
+listed as an extra bench of the slice's sign-off configuration. It predicts
+every lag beat bit for bit with the model's Gold sequence, compressor, sine
+table and accumulator width, and computes the lag power itself from the
+specification's formulas, because the model has no function for one slice's
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``basic``
+     - several passes and symbols, RE offsets that are not zero and that start
+       inside a word, a window that is not a whole number of words
+   * - ``combs``
+     - both combs, every comb offset and symbol sequence, both parities, window
+       commands and ignored beat types between the beats of a PASS
+   * - ``overtake``
+     - passes queued before the capture, the stall and CLOSE during it, the same
+       passes after the flush, a read beyond the closed length
+   * - ``queued_overtake``
+     - a pass on a capturing window queued behind a pass on another window
+   * - ``backpressure``
+     - chained passes end one pass length apart, ``lag_ready`` low over three
+       passes, random ``lag_ready``
+   * - ``staging``
+     - ``job_ready`` stays high while one PASS is staged and window commands
+       pass, and falls for a further PASS sent at the limit of the ready rule
+   * - ``further_open``
+     - an OPEN in the last cycle the ready rule allows, behind a further PASS
+   * - ``drops``
+     - a window that wraps the ring, drops over a held window, CLOSE with its
+       damaged bit, RELEASE right behind CLOSE
+   * - ``limit``
+     - a window of exactly 8,192 REs, then one of 8,205 REs
+   * - ``reset``
+     - ``rst_n`` in mid-traffic and beats in the first cycle the rule allows,
+       and the parity after each reset
+   * - ``random``
+     - mixed traffic with seeds 1 and 3
+
+In every run it checks all 64 bits of every lag beat, the order of beats and
+passes, the parity of the last beat, the spacing of lag beats, the ready rule
+of both channels, and ``job_ready`` and ``lag_valid`` during reset.
+
 Not covered
 -----------
 

@@ -567,9 +567,20 @@ module pme_top_tb;
           fail($sformatf("read %03h: %08h, expected %08h (mask %08h)", read_address, s_axi_rdata, want, mask));
       end
       @(negedge clk);
-      if (aw_done) s_axi_awvalid = 0;
-      if (w_done) s_axi_wvalid = 0;
-      if (ar_done) s_axi_arvalid = 0;
+      // payloads are undefined while their valid is low
+      if (aw_done) begin
+        s_axi_awvalid = 0;
+        s_axi_awaddr = 12'($urandom());
+      end
+      if (w_done) begin
+        s_axi_wvalid = 0;
+        s_axi_wdata = $urandom();
+        s_axi_wstrb = 4'($urandom());
+      end
+      if (ar_done) begin
+        s_axi_arvalid = 0;
+        s_axi_araddr = 12'($urandom());
+      end
     end
     if (waited >= AXI_TIMEOUT) fail($sformatf("AXI access timed out (write %0d %03h, read %0d %03h)", do_write,
                                               write_address, do_read, read_address));
@@ -1263,6 +1274,14 @@ module pme_top_tb;
       for (int k = 0; k < 8; k++) axi_write('h100 + 32 * j + 4 * k, $urandom());
     check_programs();
     for (int i = 0; i < 8; i++) check_register('h040 + 16 * i);
+
+    // hold bits of every other window, read back from each window
+    for (int i = 0; i < 8; i += 2) axi_write('h044 + 16 * i, 32'h2);
+    for (int i = 0; i < 8; i++) check_register('h044 + 16 * i);
+    for (int i = 0; i < 8; i += 2) axi_write('h044 + 16 * i, 32'h0);
+    for (int i = 1; i < 8; i += 2) axi_write('h044 + 16 * i, 32'h2);
+    for (int i = 0; i < 8; i++) check_register('h044 + 16 * i);
+    for (int i = 1; i < 8; i += 2) axi_write('h044 + 16 * i, 32'h0);
 
     // byte strobes
     axi_write('h020, 32'h1111_1111, 4'b0001);

@@ -64,6 +64,9 @@ module pme_slice_buffer
   logic [9:0]   write_address [2];
   logic [1:0]   write_window [2];
   logic         write_drop [2];
+  logic         write_stale [2];
+  logic         stale_now [2];
+  logic         stale_push;
   logic [1:0]   write_count;
   logic         write_busy;
   logic         write_go;
@@ -174,7 +177,7 @@ module pme_slice_buffer
             || (word_valid && word_drop && word_window == 2'(w))) begin
           damaged[w] <= 1'b1;
         end
-        if (retire && write_window[0] == 2'(w)) begin
+        if (retire && write_window[0] == 2'(w) && !write_stale[0]) begin
           committed[w] <= committed[w] + 11'd1;
         end
       end
@@ -194,6 +197,17 @@ module pme_slice_buffer
 
   // write buffer
   assign write_push = word_valid;
+
+  // A word still waiting here when its window is opened again is written all the same, but it does not
+  // count as committed for the new opening, or the reader would run ahead of the capture.
+  assign stale_push = open && (word_window == command_window);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      stale_now[k] = write_stale[k] || (open && write_window[k] == command_window);
+    end
+  end
+
   assign write_go = (write_count != 2'd0) && !write_drop[0] && !write_busy && !read_go;
 
   always_ff @(posedge clk) begin
@@ -207,11 +221,14 @@ module pme_slice_buffer
   end
 
   always_ff @(posedge clk) begin
+    write_stale[0] <= stale_now[0];
+    write_stale[1] <= stale_now[1];
     if (retire) begin
       write_data[0] <= write_data[1];
       write_address[0] <= write_address[1];
       write_window[0] <= write_window[1];
       write_drop[0] <= write_drop[1];
+      write_stale[0] <= stale_now[1];
     end
     if (write_push) begin
       if (write_count == 2'd0 || (write_count == 2'd1 && retire)) begin
@@ -219,11 +236,13 @@ module pme_slice_buffer
         write_address[0] <= word_address;
         write_window[0] <= word_window;
         write_drop[0] <= word_drop;
+        write_stale[0] <= stale_push;
       end else begin
         write_data[1] <= word_data;
         write_address[1] <= word_address;
         write_window[1] <= word_window;
         write_drop[1] <= word_drop;
+        write_stale[1] <= stale_push;
       end
     end
   end

@@ -31,8 +31,17 @@ module pme_slice_jobs
   logic [47:0] head;
   logic        head_valid;
   logic [3:0]  head_type;
+  logic        blocked;
   logic        consume;
+  logic [47:27] behind;
+  logic        behind_valid;
+  logic [3:0]  behind_type;
+  logic        bypass;
+  logic [47:27] command;
+  logic        command_valid;
+  logic [3:0]  command_type;
   logic        skid_pop;
+  logic        skid_remove;
   logic        skid_push;
   logic        pass_started;
   logic        pass_taken;
@@ -59,17 +68,27 @@ module pme_slice_jobs
   assign head_type = head[47:44];
 
   // a PASS2 waits only while another complete PASS is staged
-  assign consume = head_valid && !(head_type == BEAT_PASS2 && staged_valid);
+  assign blocked = head_valid && (head_type == BEAT_PASS2) && staged_valid;
+  assign consume = head_valid && !blocked;
+
+  // A window command behind a waiting PASS2 is carried out from there, because the REs of an OPEN
+  // follow it at once. PASS beats keep their order.
+  assign behind = (skid_count == 2'd2) ? skid_data[1][47:27] : job_data_q[47:27];
+  assign behind_valid = (skid_count == 2'd2) || (skid_count == 2'd1 && job_valid_q);
+  assign behind_type = behind[47:44];
+  assign bypass = blocked && behind_valid
+                  && (behind_type == BEAT_OPEN || behind_type == BEAT_CLOSE || behind_type == BEAT_RELEASE);
 
   assign skid_pop = consume && (skid_count != 2'd0);
-  assign skid_push = job_valid_q && !(consume && (skid_count == 2'd0));
+  assign skid_remove = skid_pop || (bypass && skid_count == 2'd2);
+  assign skid_push = job_valid_q && !(consume && skid_count == 2'd0) && !(bypass && skid_count == 2'd1);
 
   // skid buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count <= 2'd0;
     end else begin
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_remove);
     end
   end
 
@@ -87,13 +106,17 @@ module pme_slice_jobs
   end
 
   // window commands never wait, so they skip the queued-slot path
-  assign open = head_valid && (head_type == BEAT_OPEN);
-  assign close = head_valid && (head_type == BEAT_CLOSE);
-  assign release_window = head_valid && (head_type == BEAT_RELEASE);
-  assign command_window = head[43:42];
-  assign open_base = head[41:32];
-  assign close_count = head[41:28];
-  assign close_damaged = head[27];
+  assign command = blocked ? behind : head[47:27];
+  assign command_valid = blocked ? bypass : head_valid;
+  assign command_type = command[47:44];
+
+  assign open = command_valid && (command_type == BEAT_OPEN);
+  assign close = command_valid && (command_type == BEAT_CLOSE);
+  assign release_window = command_valid && (command_type == BEAT_RELEASE);
+  assign command_window = command[43:42];
+  assign open_base = command[41:32];
+  assign close_count = command[41:28];
+  assign close_damaged = command[27];
 
   // pass collection
   assign pass_taken = consume && (head_type == BEAT_PASS2);
@@ -162,6 +185,6 @@ module pme_slice_jobs
   end
 
   skid_bound: assert property (@(posedge clk) disable iff (reset)
-    !(skid_push && !skid_pop && skid_count == 2'd2));
+    !(skid_push && !skid_remove && skid_count == 2'd2));
 
 endmodule

@@ -1,4 +1,4 @@
-include = "signoff/pme_slice.limits.toml"
+include = ["signoff/pme_slice.limits.toml", "signoff/pme_slice.sources.toml"]
 design = "designs/pme_slice.json"
 
 [files]
@@ -32,6 +32,21 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# scan ports in func, where the chains are held by case analysis, keep the functional budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -51,7 +66,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped at the floorplan and the chains are stitched after placement"
 
-[[allow]]
-what = "constant_output"
-names = ["lag_data[46]"]
-reason = "the lag index field is three bits wide for up to eight lags, and LAGS = 4 leaves its top bit at zero"
+# the slice alone at its own ports, where the top masks some of its faults
+[[extra_bench]]
+top = "pme_slice_tb"
+files = ["model/pme_model_pkg.sv", "tb/pme_slice_tb.sv"]
+plusargs = [
+  "+test=basic",
+  "+test=combs",
+  "+test=overtake",
+  "+test=queued_overtake",
+  "+test=backpressure",
+  "+test=staging",
+  "+test=further_open",
+  "+test=drops",
+  "+test=limit",
+  "+test=reset",
+  "+test=random +seed=1",
+  "+test=random +seed=3",
+]

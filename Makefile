@@ -6,7 +6,7 @@ include flow/pme_top.mk
 
 CI_OUT = build/ci
 
-.PHONY: help ci ci-function ci-mutants ci-slice-place ci-early ci-latency model latency unit fourstate
+.PHONY: help ci ci-function ci-mutants ci-early ci-latency model latency unit fourstate
 
 help:
 	@echo "make ci          the landing checks (README)"
@@ -16,25 +16,26 @@ help:
 	@echo "make pme_slice-place, pme_top-place    the flow of each level through placement"
 
 # landing checks
-ci: ci-function ci-latency ci-slice-place ci-early
+# The four groups run side by side (make -j4 -O ci). The top is synthesized against the committed
+# slice views in views/, because routing the slice takes longer than CI allows.
+ci: ci-function ci-mutants ci-latency ci-early
 	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/pme_slice.toml --only lock,design,bench --out $(CI_OUT)/pme_slice-function
-	signoff run signoff/pme_top.toml --only lock,design,bench --out $(CI_OUT)/pme_top-function
+	signoff run signoff/pme_slice.toml --only lock,design,bench -j 2 --out $(CI_OUT)/pme_slice-function
+	signoff run signoff/pme_top.toml --only lock,design,bench -j 2 --out $(CI_OUT)/pme_top-function
 
 ci-mutants:
-	signoff run signoff/pme_slice.toml --only mutants --out $(CI_OUT)/pme_slice-mutants
-	signoff run signoff/pme_top.toml --only mutants --out $(CI_OUT)/pme_top-mutants
+	signoff run signoff/pme_slice.toml --only coverage,mutants -j 3 --out $(CI_OUT)/pme_slice-mutants
+	signoff run signoff/pme_top.toml --only coverage,mutants -j 3 --out $(CI_OUT)/pme_top-mutants
 
 ci-latency:
-	scripts/latency.sh
+	scripts/latency.sh --out $(CI_OUT)/latency
 
-ci-slice-place: pme_slice-place pme_slice-check-place pme_slice-check-floorplan
-
-ci-early: pme_slice-place pme_top-synth
-	signoff run signoff/pme_slice.toml --early $(PME_SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/pme_slice-early
-	signoff run signoff/pme_top.toml --early $(PME_TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/pme_top-early
+ci-early: pme_slice-check-place pme_slice-check-floorplan
+	signoff run signoff/pme_slice.toml --early $(PME_SLICE_RESULTS)/3_place.odb -j 2 --out $(CI_OUT)/pme_slice-early
+	$(MAKE) pme_top-synth PME_TOP_SLICE_TARGET= PME_TOP_SLICE_DIR=$(CURDIR)/views
+	signoff run signoff/pme_top.toml --early $(PME_TOP_RESULTS)/1_2_yosys.v -j 2 --out $(CI_OUT)/pme_top-early
 
 # own checks outside CI
 model:

@@ -45,3 +45,30 @@ global-route overflow, where global routing ran.
      - 0
      -
      - 177.6 x 119.1 um, 51.2%
+   * - `pme_slice run 4 <pme_slice_route.rst>`_
+     - pme_slice
+     - clock tree, trial global route
+     - -12.5 placed, 0 after the tree
+     - -36.5 placed, 0 after the tree
+     - 9.2
+     - 11,459 (trial)
+     -
+     - 52%
+   * - `pme_slice run 5 <pme_slice_route.rst>`_
+     - pme_slice
+     - global route (failed)
+     - 0 after the tree
+     - 0 after the tree
+     - 9.6
+     - 399
+     -
+     - 52%
+   * - `pme_slice run 8 <pme_slice_route.rst>`_
+     - pme_slice
+     - global route, stopped in hold repair
+     - 0.1
+     - 0
+     - -107.7
+     - 0
+     -
+     - 53%

@@ -60,7 +60,7 @@ if [ -x "$out/obj/sim" ] && [ -f "$out/sources" ] && [ "$(cat "$out/sources")" =
 fi
 echo "$signature" > "$out/sources.new"
 
-[ $stale -eq 0 ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Werror-IMPLICIT -j 4 \
+[ $stale -eq 0 ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Werror-IMPLICIT -j 4 --output-groups 4 --output-split-cfuncs 1000 \
   --top-module pme_top_tb $design tb/latency_monitor.sv model/pme_model_pkg.sv tb/pme_top_tb.sv "$out/bind.sv" \
   --Mdir "$out/obj" -o sim > "$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/sim" ]; then

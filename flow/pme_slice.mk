@@ -14,7 +14,7 @@ PME_SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # LVT and RVT only and repair takes SLVT where a path needs it
 PME_SLICE_SYNTH_DONT_USE = $(PME_SLICE_DONT_USE) *_ASAP7_75t_SL
 
-PME_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PME_SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PME_SLICE_CONFIG) \
 	WORK_HOME=$(PME_SLICE_WORK) \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -26,16 +26,28 @@ PME_SLICE_FLOORPLAN_INPUTS = $(PME_SLICE_STAMPS)/synth \
 	$(addprefix $(PME_ROOT)/flow/pme_slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
 	$(PME_ROOT)/flow/common/scan_swap.tcl
 PME_SLICE_PLACE_INPUTS = $(PME_SLICE_STAMPS)/floorplan \
-	$(PME_ROOT)/flow/pme_slice/connect.tcl
-PME_SLICE_ABSTRACT_INPUTS = $(PME_SLICE_STAMPS)/place $(PME_ROOT)/flow/pme_slice/abstract.tcl \
+	$(addprefix $(PME_ROOT)/flow/pme_slice/,connect.tcl scan.tcl) \
+	$(PME_ROOT)/flow/common/scan_stitch.tcl
+PME_SLICE_CTS_INPUTS = $(PME_SLICE_STAMPS)/place \
+	$(addprefix $(PME_ROOT)/flow/pme_slice/,cts_pre.tcl cts_post.tcl)
+PME_SLICE_GRT_INPUTS = $(PME_SLICE_STAMPS)/cts $(PME_ROOT)/flow/pme_slice/grt_pre.tcl
+PME_SLICE_ROUTE_INPUTS = $(PME_SLICE_STAMPS)/grt
+PME_SLICE_FINAL_INPUTS = $(PME_SLICE_STAMPS)/route
+PME_SLICE_ABSTRACT_INPUTS = $(PME_SLICE_STAMPS)/final $(PME_ROOT)/flow/pme_slice/abstract.tcl \
 	$(PME_ROOT)/constraints/pme_slice_func.sdc
 
 # content stamps
 # a stage runs when the hash of its inputs differs from the one in its stamp, so new content
-# reruns it and a new date alone never does. Each stamp is an input of the next stage, and
-# synthesis hashes only the synthesis block of config.mk, or the whole file if that block is
-# not found.
+# reruns it and a new date alone never does. Each stamp is an input of the next stage.
+# Synthesis hashes only the synthesis block of config.mk, and every later stage the file from its
+# top to the end of that stage's own block, so that a routing setting leaves placement alone.
 PME_SLICE_SETTINGS_synth = (sed -n '/^\# synthesis$$/,/^\# corners/p' $(PME_SLICE_CONFIG) | grep . || cat $(PME_SLICE_CONFIG))
+PME_SLICE_SETTINGS_floorplan = sed '/^\# placement$$/,$$d' $(PME_SLICE_CONFIG)
+PME_SLICE_SETTINGS_place = sed '/^\# clock tree$$/,$$d' $(PME_SLICE_CONFIG)
+PME_SLICE_SETTINGS_cts = sed '/^\# global route$$/,$$d' $(PME_SLICE_CONFIG)
+PME_SLICE_SETTINGS_grt = sed '/^\# detailed route$$/,$$d' $(PME_SLICE_CONFIG)
+PME_SLICE_SETTINGS_route = sed '/^\# finishing$$/,$$d' $(PME_SLICE_CONFIG)
+PME_SLICE_SETTINGS_final = sed '/^\# abstract$$/,$$d' $(PME_SLICE_CONFIG)
 
 define pme_slice_stage
 	@mkdir -p $(PME_SLICE_STAMPS)
@@ -48,7 +60,8 @@ define pme_slice_stage
 	fi
 endef
 
-.PHONY: pme_slice-synth pme_slice-floorplan pme_slice-place pme_slice-abstract
+.PHONY: pme_slice-synth pme_slice-floorplan pme_slice-place pme_slice-cts pme_slice-grt \
+	pme_slice-route pme_slice-final pme_slice-abstract
 
 pme_slice-synth:
 	$(call pme_slice_stage,synth,$(PME_SLICE_SYNTH_INPUTS),\
@@ -62,14 +75,30 @@ pme_slice-place: pme_slice-floorplan
 	$(call pme_slice_stage,place,$(PME_SLICE_PLACE_INPUTS),\
 		$(PME_SLICE_ORFS) do-place DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
 
-# one openroad session for each corner, because a view written with both corners loaded takes the
-# slow clock-to-output at the fast corner too
-pme_slice-abstract: pme_slice-place
+pme_slice-cts: pme_slice-place
+	$(call pme_slice_stage,cts,$(PME_SLICE_CTS_INPUTS),\
+		$(PME_SLICE_ORFS) do-cts DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
+pme_slice-grt: pme_slice-cts
+	$(call pme_slice_stage,grt,$(PME_SLICE_GRT_INPUTS),\
+		$(PME_SLICE_ORFS) do-grt DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
+pme_slice-route: pme_slice-grt
+	$(call pme_slice_stage,route,$(PME_SLICE_ROUTE_INPUTS),\
+		$(PME_SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
+pme_slice-final: pme_slice-route
+	$(call pme_slice_stage,final,$(PME_SLICE_FINAL_INPUTS),\
+		$(PME_SLICE_ORFS) do-finish DONT_USE_CELLS="$(PME_SLICE_DONT_USE)" && \
+		$(PME_SLICE_ORFS) do-gds DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
+# timing views
+# one openroad session for each corner, because a view written with several corners loaded takes
+# the slow clock-to-output at the fast corner too
+pme_slice-abstract: pme_slice-final
 	$(call pme_slice_stage,abstract,$(PME_SLICE_ABSTRACT_INPUTS),\
-		$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_ss CORNERS=ss PME_TIMING_VIEW=1 && \
-		$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_ff CORNERS=ff PME_TIMING_VIEW=1)
+		$(foreach corner,ss tt ff,$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) PME_TIMING_VIEW=1 &&) true)
 
 # checks on the placed slice
 .PHONY: pme_slice-check-floorplan pme_slice-check-place

@@ -18,7 +18,7 @@ PME_TOP_VARS = DESIGN_CONFIG=$(PME_TOP_CONFIG) WORK_HOME=$(PME_TOP_WORK) NUM_COR
   SLICE_LIB_SS=$(PME_TOP_SLICE_DIR)/pme_slice_ss.lib \
   SLICE_LIB_FF=$(PME_TOP_SLICE_DIR)/pme_slice_ff.lib \
   $(PME_TOP_EXTRA_VARS)
-PME_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(PME_TOP_VARS)
+PME_TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(PME_TOP_VARS)
 
 PME_TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 PME_TOP_SYNTH_INPUTS = $(PME_TOP_RTL) constraints/pme_top_func.sdc flow/pme_top/parasitics.tcl $(PME_TOP_SLICE_VIEWS)

@@ -72,3 +72,30 @@ global-route overflow, where global routing ran.
      - 0
      -
      - 53%
+   * - `pme_slice run 9 <pme_slice_route.rst>`_
+     - pme_slice
+     - detailed route, stopped after its first pass
+     - -88.5
+     - -3,892
+     - -106.7
+     - 0
+     - 17,835 after the first pass
+     - 52%
+   * - `pme_top place 4 <pme_top_place.rst>`_
+     - pme_top
+     - detailed placement (54 cells not legal)
+     - -1,232
+     - -1,040,000
+     - 1.2
+     - 112,348 (trial)
+     -
+     - 792.2 x 254.6 um
+   * - `pme_top place 5 <pme_top_place.rst>`_
+     - pme_top
+     - global placement and resizing
+     - -620.8
+     - -52,037
+     - 2.4
+     -
+     -
+     - 808.2 x 254.6 um

@@ -58,6 +58,8 @@ export STRAP_PITCH = 5.4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan.tcl
+export SCAN_COLUMN_WIDTH = 5.0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/connect.tcl
 
@@ -65,7 +67,22 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/connect.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# leaf clusters of up to 50 um reached across the sram channels, and once routed one leaf took
+# 51 ps of wire to its farthest flop
+export CTS_CLUSTER_DIAMETER = 25
 export HOLD_SLACK_MARGIN = 10
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_pre.tcl
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# decap cells carry M1 shapes, and placed after routing they can break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
 # abstract
-export ABSTRACT_SOURCE = 3_place
+export ABSTRACT_SOURCE = 6_final
+export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,41 +1,102 @@
 # sram clocks
-# each sram clock pin joins the leaf net of the register tree whose driver is nearest to it
+# each sram clock pin gets a leaf buffer of its own beside the pin. The pins sit at the north end
+# of the channels, 50 to 60 um from the nearest flops, and an sram hung on a register leaf was
+# clocked 77 ps after the registers, so that the hold buffers for its 50 ps of hold filled the
+# channels. The leaf buffers are fed from the tree two levels above the register leaf nearest to
+# each pin, through a branch buffer of their own beside that level's driver, because their long
+# wires hung on the tree net itself slowed every register below it by 35 ps once routed.
 set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+
+proc ungated_clock_net {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {$term eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+      lassign [$sink getAvgXY] found x y
+      lappend sinks [list $x $y]
+    }
+  }
+  if {[llength $sinks] && [ungated_clock_net $net $clock_port]} {
+    lappend leaves [list $net $sinks]
+  }
+}
+if {![llength $leaves]} {
+  error "no ungated leaf net of the register tree found for the sram clocks"
+}
+
+set index 0
+set branches {}
 foreach entry $::sram_clock_pins {
-  lassign $entry pin root
+  set pin [lindex $entry 0]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-      continue
-    }
-    set sinks 0
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && [string match SDF* [[[$sink getInst] getMaster] getName]]} {
-        incr sinks
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    foreach sink $sinks {
+      lassign $sink x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
       }
     }
-    if {$sinks == 0} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
   }
-  if {$best eq ""} {
-    set best $root
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set branch [[$leaf_buffer findITerm A] getNet]
+  set tap [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
+  if {![dict exists $branches $tap]} {
+    set tap_driver [[$tap getFirstOutput] getInst]
+    set branch_buffer [odb::dbInst_create $block [$tap_driver getMaster] "sram_clock_branch_$index"]
+    set branch [odb::dbNet_create $block "sram_clock_tap_$index"]
+    $branch setSigType CLOCK
+    [$branch_buffer findITerm A] connect $tap
+    [$branch_buffer findITerm Y] connect $branch
+    lassign [$tap_driver getLocation] x y
+    $branch_buffer setLocation $x $y
+    $branch_buffer setPlacementStatus PLACED
+    dict set branches $tap $branch
   }
-  $pin connect $best
-  puts "sram clock [[$pin getInst] getName] on [$best getName]"
+  set branch [dict get $branches $tap]
+  set sram [$pin getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set side [expr {[$sram getOrient] eq "MY" ? 1.0 : -3.0}]
+  $buffer setLocation [expr {$pin_x + [ord::microns_to_dbu $side]}] [expr {$pin_y - [ord::microns_to_dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  puts "sram clock [$sram getName] on [$buffer getName] from [$branch getName], beside [$best getName]"
+  incr index
 }
+global_connect
 
 # timing repair
 # the port budgets count from the mean register arrival, which exists only now that the tree is
@@ -43,5 +104,11 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
 estimate_parasitics -placement
+report_clock_skew -setup
 repair_timing_helper
 detailed_placement
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,219 @@
+pme_slice scan, clock tree and routing
+======================================
+
+These runs took the slice of run 3 (``LAGS`` = 4, 177.6 x 119.1 um, SRAM row
+flush with the west edge) through scan stitching, the clock tree, global
+routing and a first detailed route. The floorplan, synthesis and placement
+settings did not change between them.
+
+Scan stitching
+--------------
+
+The four chains are stitched after the first global placement, in four bands
+of 908 flops from the south, each running west to east through 5 um columns.
+The RTL's tie on ``scan_out`` goes, and a buffer beside the last flop drives
+the port. With the chains in the netlist, the timing-driven placement that
+follows gave a better result than run 3 (table below), within the noise of
+the placer. Each chain holds an even number of flops, so it passes data
+uninverted although every SDFH inverts. ``scripts/scan_shift.sh`` passed on the
+netlist written right after stitching and on run 9's netlist after the tree
+(with its hold buffers in the chains), and failed on a copy whose first scan
+flop has its enable tied low (``tests/cases/scan_stuck_enable.sh``)::
+
+    shift: 972 bits through each of 4 chains, 0 mismatches
+    capture: 3632 bits compared, 0 unknown before the capture
+    SCAN PASS
+
+    shift: 972 bits through each of 4 chains, 460 mismatches
+    SCAN FAIL: 649 errors
+
+SRAM clocks
+-----------
+
+The SRAMs are taken off the clock net before the tree is built and joined to
+the register tree afterwards. Their clock pins lie at the north end of the
+channels, 50 to 60 um from the nearest flop, and each pin loads 25 fF.
+
+Run 4 hung each SRAM on the leaf whose driver was nearest. SRAM 0 went on a
+leaf 67 um away and was clocked 135 ps after the register mean at SS::
+
+    network latency u_buffer/g_ram[0].u_sram/u_ram/clk   354.22
+    -151.97 hold skew
+
+The 50 ps hold of the SRAM inputs then took 1,424 hold buffers, 784 of them in
+the SRAM row, and the channels overflowed. A trial global route put 11,459
+overflows on M2 and M4 over SRAMs 1 to 3, where they have no tracks, from nets
+whose hold buffers had been pushed outside the channels::
+
+    net u_buffer/net8064
+       u_buffer/place7459 BUFx5_ASAP7_75t_L A at 69.984 86.94
+       u_buffer/g_ram\[3\].u_sram/u_ram fakeram_256x128 wd_in[47] at 81.24 33.99
+       u_buffer/hold8065 BUFx2_ASAP7_75t_R Y at 100.116 87.75
+
+Run 5 chose the leaf by its nearest flop. SRAM 0 was still 77 ps late (296 ps
+against 219), 968 hold buffers remained, and the flow's global route stopped
+after 60 rounds with 399 overflows, 261 over SRAM 3 and the rest at the mouth
+of the east channel. Hanging all four SRAMs on the branch above their leaves
+(run 6) loaded that branch with 100 fF and made them 157 ps late.
+
+Run 7 gave each SRAM a buffer of its own beside the pin, fed from the branch of
+the chosen leaf (54 ps late), and run 8 fed it from two levels above the leaf.
+With placement parasitics no SRAM was then the latest clock pin of the tree, and
+the SRAM inputs met hold with 25 to 31 ps to spare before repair.
+
+Global route
+------------
+
+With the platform's 25% reserve on every layer, the run 7 database still
+had 1,272 overflows after 30 rounds, again over SRAM 3 and at the east
+channel's mouth. With 10% it routed without overflow at 18.7% use, so the
+global route now takes 10% in ``flow/pme_slice/grt_pre.tcl``. Run 8 routed
+without overflow in the flow.
+
+Clock tree at global route
+--------------------------
+
+Run 8 routed globally without overflow and met setup there (WNS +0.1 ps after
+1,664 resizes, most of them to SLVT), but hold stood at -108 ps on 227
+endpoints and its repair made no progress in 12 minutes, so the run was
+stopped. Timed with the global routes, the tree was far from its estimate::
+
+    corner ss: 3632 register clock pins, mean 243.9 ps, range 214.2 .. 372.1,
+      worst port register 74.9 ps off (cap_valid_q$_DFF_P_)
+     8   40.21   46.34  109.49 ^ clkbuf_2_1_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+    18   35.36   84.58  237.88 ^ clkbuf_leaf_42_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+                 51.23  289.12 ^ u_buffer/u_compressor/word_data[2]$_DFFE_PP_/CLK
+
+The four long wires to the SRAM buffers sat on a level-2 net and slowed every
+register below it by about 35 ps, and a leaf of 18 flops spread over 50 um took
+51 ps of wire to its farthest flop. Run 9 feeds the SRAM buffers through a
+branch buffer of their own beside the level-2 driver, and limits leaf clusters
+to 25 um (``CTS_CLUSTER_DIAMETER``). With global routes its worst port register
+is 20.5 ps from the mean, but one leaf still takes 153 ps behind a level-3
+branch of 67 fF, and hold stands at -91 ps::
+
+    corner ss: 3632 register clock pins, mean 231.7 ps, range 191.2 .. 323.6,
+      worst port register 20.5 ps off (u_jobs/job_ready$_SDFF_PP0_)
+    12   66.65   17.05  100.36 ^ clkbuf_3_2_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+    30   22.64  153.11  253.47 ^ clkbuf_leaf_18_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+
+The tree is built against wire estimates on M5 that miss the detours of the
+routed clock nets around the SRAM row, so the estimate after the tree does not
+predict the skew at routing. This is left open.
+
+Run 9's repair at global route stopped in ``repair_design``::
+
+    [ERROR GRT-0183] Net u_buffer/u_compressor/net8669: heap underflow during 3D maze routing.
+
+To reach detailed routing within the time set for this work, run 9 was run
+again with ``SKIP_INCREMENTAL_REPAIR = 1`` and routed with the timing it had
+after the tree. That setting is not kept in the flow. At global route it
+missed setup and hold::
+
+    tns max -3892.37
+    wns max -88.50
+    Startpoint: scan_in[3] (input port clocked by clk)
+    Endpoint: u_buffer/write_data[0][190]$_DFFE_PP_
+                                   -106.65   slack (VIOLATED)
+
+Both misses come from the late leaves above, not from the logic, which met
+setup at global route in run 8 once repaired.
+
+Detailed routing
+----------------
+
+Run 9's detailed route was stopped after its first pass, because it held 12 GB
+against the 10 GB allowed for a tool run. Its first pass left 17,835
+violations, most of them end-of-line keep-outs and shorts on M2 and M4::
+
+    [INFO DRT-0199]   Number of violations = 17835.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   1215     42    259      6   1140    170     21
+    eolKeepOut           0   4198      0    446      0   2237      0      6
+    [INFO DRT-0267] cpu time = 00:58:21, elapsed time = 00:15:04, memory = 11444.17 (MB), peak = 12062.98 (MB)
+
+No routed database, GDS or routed timing view exists from these runs, and the
+sign-off run was not made. Whether the 10% reserve of the global route is what
+crowds the detailed router was not tested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3
+     - run 4
+     - run 5
+     - run 7
+     - run 8
+     - run 9
+   * - placed WNS (SS)
+     - -25.2 ps
+     - -12.5 ps
+     - -12.5 ps
+     - -12.5 ps
+     - -12.5 ps
+     - -12.5 ps
+   * - WNS after the tree
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - -1.3 ps
+   * - hold after the tree
+     -
+     - 9.2 ps
+     - 9.6 ps
+     - 10.0 ps
+     - 9.9 ps
+     - 7.3 ps
+   * - hold buffers in the tree stage
+     -
+     - 1,232
+     - 776
+     - 784
+     - 654
+     - 850
+   * - latest SRAM clock at SS (mean 219 to 221 ps)
+     -
+     - 354 ps
+     - 296 ps
+     - 273 ps
+     - below 259 ps
+     -
+   * - port registers from the mean, worst
+     -
+     - 8.3 ps
+     -
+     - 7.9 ps
+     - 6.8 ps
+     -
+   * - global-route overflow
+     - 0 (placed, no tree)
+     - 11,459 (trial)
+     - 399
+     - 1,272 at 25%, 0 at 10%
+     - 0
+     - 0
+   * - at global route: WNS, hold, worst port register
+     -
+     -
+     -
+     -
+     - +0.1 ps after repair, -108 ps, 74.9 ps
+     - -88.5 ps, -106.7 ps, 20.5 ps (no repair)
+
+Open items
+----------
+
+* The clock tree is built and judged against M5 wire estimates, and the routed
+  branches around the SRAM row come out up to 150 ps slower. A tree that is
+  judged at global route, or a floorplan whose channels let the branches run
+  straight, is needed before routing again.
+* Run 9's netlist had an instance and a net of one name
+  (``sram_clock_branch_0``), which Yosys refuses in sign-off's netlist checks.
+  The tap net is now ``sram_clock_tap_N``. Applied again to run 9's
+  database, the change gives a netlist that Yosys reads, but no run has used it.
+* Repair at global route crashed once with GRT-0183.
+* Detailed routing needs less than 10 GB before the slice can be finished.
+

@@ -1,0 +1,74 @@
+pme_top placement
+=================
+
+The top was placed on the slice's placed abstract (177.6 x 119.1 um, timing
+views written from the placed slice, so every slice arc is an estimate).
+
+Runs 1 to 4 had the first RTL (38,413 cells at synthesis) and a west strip of
+24 um. The global placer left 11,000 to 12,000 cells over the slices, and
+legalizing them up to 99 um away pushed WNS to -3.0 ns. Fences for the stations
+and the combiners brought the combiners' cells over the slices from 6,000 to 64.
+The routability mode of the placer inflated the cells by 68% and diverged
+(GPL-0307), so it is off. Run 4 still could not legalize 54 cells (DPL-0036).
+On its nearly legal database setup missed by 1,232 ps, and a trial global route
+overflowed in 112,348 tiles, mostly in the east strip.
+
+::
+
+    u_peaks/u_report   -1,232 ps  about 40 levels (4-input 46-bit sum, three compares, insertion)
+    window state/base/count      -480 to -1,093 ps, 25 to 31 levels, from register-file flops
+    arbiter phase/pass_number    about -720 ps, 31 levels
+    AXI read data                -465 ps, one read multiplexer over about 2,000 bits
+
+The RTL was then pipelined (combiner sum and peak in two stages, held data
+registered on ``clk``, a registered arbiter scan, channel holding registers, a
+two-stage AXI read, and ``rpt_ready`` into the output enable only), which took
+the synthesized slack without wires from -135 ps to +306 ps and the count to
+36,027 cells. The west strip was widened to 40 um, because the west units take
+about 4,000 um2.
+
+Run 5 has both changes. After global placement and the resizer, before
+legalization:
+
+::
+
+    worst slack max -620.8
+    tns max -52037.3
+    worst slack min 2.4
+    carrier[0].u_window/window_damaged[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  949.5 1570.2 -620.8 (VIOLATED)
+
+The worst path starts at ``u_window/word_address`` and spends about 400 ps in a
+chain of five ``BUFx6f`` placed by the resizer before 20 levels of the drop
+check against the held windows. The window unit's cells are spread between the
+west strip and the stations, so its own paths cross the die. Detailed
+placement, with a displacement limit of 120 x 60 um, had not finished after 45
+minutes, and the run was left out of this record's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5 (before legalization)
+   * - cells at synthesis
+     - 38,413
+     - 36,027
+   * - outline
+     - 792.2 x 254.6 um
+     - 808.2 x 254.6 um
+   * - WNS
+     - -1,232 ps
+     - -621 ps
+   * - TNS
+     - -1,040 ns
+     - -52.0 ns
+   * - unplaced cells
+     - 54
+     - legalization not finished
+
+Next, to reach the placement target of -51 ps: a fence for each window unit
+next to its carrier's gate registers, a register between the drop check's
+address compare and the damaged flag, and a displacement limit that the
+legalizer can meet once no cells are left over the slices.
+
+.. image:: pme_top_place_5.png

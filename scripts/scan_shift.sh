@@ -1,0 +1,44 @@
+#!/bin/bash
+# usage: scripts/scan_shift.sh [NETLIST]   (default: the routed slice netlist)
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${1:-$root/build/pme_slice/results/asap7/pme_slice/base/6_final.v}
+work=${SCAN_SHIFT_WORK:-$root/build/pme_slice/scan_shift}
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+if [ ! -s "$netlist" ]; then
+  echo "SCAN FAIL: no netlist at $netlist"
+  exit 1
+fi
+rm -rf "$work"
+mkdir -p "$work/cells"
+
+# cell models
+# the kit has RVT models only, so each file is copied under the LVT and SLVT names too. The kit's
+# clock gates give way to the project's model. Flop and latch outputs get 10 ps, because in zero
+# delay the clock tree's buffers would let a late leaf see a neighbour's new value.
+for vt in R L SL; do
+  for file in "$kit"/asap7sc7p5t_*_RVT_TT_*.v; do
+    awk '/^module ICG/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' "$file" |
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
+          -e 's/buf (Q, int_fwire_IQ);/buf #0.01 (Q, int_fwire_IQ);/' \
+          -e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' \
+      > "$work/cells/$(basename "$file" .v)_$vt.v"
+  done
+done
+models="$root/tests/unit/models/fakeram_256x128.sv $root/tests/unit/models/ICGx1_ASAP7_75t_R.sv"
+
+# chains and bench
+python3 "$root/scripts/scan_chains.py" "$netlist" pme_slice "$work"
+
+# physical cells
+grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' "$netlist" | sort -u |
+  awk '{ print "module " $1 "; endmodule" }' > "$work/cells/physical.v"
+
+iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
+  "$work/scan_shift_tb.sv" "$work/netlist.v" $models "$work"/cells/*.v \
+  > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; echo "SCAN FAIL: compile"; exit 1; }
+timeout 1200 vvp -n "$work/scan_shift.vvp" > "$work/run.log" 2>&1 || true
+cat "$work/run.log"
+grep -q "^SCAN PASS" "$work/run.log" && ! grep -q "SCAN FAIL" "$work/run.log"

@@ -35,7 +35,7 @@ ci-latency:
 ci-early: pme_slice-check-place pme_slice-check-floorplan
 	signoff run signoff/pme_slice.toml --early $(PME_SLICE_RESULTS)/3_place.odb -j 2 --out $(CI_OUT)/pme_slice-early
 	$(MAKE) pme_top-synth PME_TOP_SLICE_TARGET= PME_TOP_SLICE_DIR=$(CURDIR)/views
-	signoff run signoff/pme_top.toml --early $(PME_TOP_RESULTS)/1_2_yosys.v -j 2 --out $(CI_OUT)/pme_top-early
+	signoff run signoff/pme_top.toml --early $(PME_TOP_RESULTS)/1_2_yosys.v -D slice_views=views -j 2 --out $(CI_OUT)/pme_top-early
 
 # own checks outside CI
 model:

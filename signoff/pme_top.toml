@@ -2,6 +2,10 @@ include = "signoff/pme_top.limits.toml"
 design = "designs/pme_top.json"
 patience = 4
 
+# the slice's views: its routed build by default, the committed views/ in CI (-D slice_views=views)
+[vars]
+slice_views = "build/pme_slice/results/asap7/pme_slice/base"
+
 [files]
 synth = "build/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
 odb = "build/pme_top/results/asap7/pme_top/base/6_final.odb"
@@ -20,9 +24,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "pme_slice"
-lef = "build/pme_slice/results/asap7/pme_slice/base/pme_slice.lef"
+lef = "$slice_views/pme_slice.lef"
 gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
-lib = { slow = "build/pme_slice/results/asap7/pme_slice/base/pme_slice_ss.lib", fast = "build/pme_slice/results/asap7/pme_slice/base/pme_slice_ff.lib" }
+lib = { slow = "$slice_views/pme_slice_ss.lib", typical = "$slice_views/pme_slice_tt.lib", fast = "$slice_views/pme_slice_ff.lib" }
 
 # drivers and loads of the top ports: the neighbour abuts, so a mid-size driver and a pin plus about 30 um of wire
 [[timing.port]]
@@ -46,6 +50,20 @@ load_ff = 8
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+# functional ports in shift keep their functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 

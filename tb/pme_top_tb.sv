@@ -1332,6 +1332,12 @@ module pme_top_tb;
     check_register('h044);
     check_register('h048);
 
+    // with windows 0 and 5 armed, the arm bit shows in their own WIN_CONTROL only
+    arm_window(1, 1, window_word(1, 2, 2, 0, 0, 1), 0);
+    for (int i = 0; i < 8; i++) check_register('h044 + 16 * i);
+    check_register('h004);
+    check_register('h104);
+
     // write and read of one register in the same cycle
     axi_acquire();
     @(posedge aclk);

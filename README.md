@@ -11,25 +11,30 @@ slice per receive antenna and carrier.
 ![placed pme_slice](runs/pme_slice_place_3.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed on their floorplans; routing, the timing views from the routed slice and
-a whole sign-off run are the next stage. Every open item is listed in
-`signoff/pending` with its figure.
+placed on their floorplans. The slice is placed within its timing target and
+globally routed; its detailed routing, the top's legal placement and timing,
+and a whole sign-off run at either level are still open. Every open item is
+listed in `signoff/pending` with its figure. The RTL is not frozen yet.
 
 ## Targets
 
+Figures come from commit 2ef5a3d and the runs named.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 983.04 MHz (1017.25 ps) | placed WNS -25.2 ps at SS, pme_slice | runs/pme_slice_place.rst |
-| pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | bench `+test=workload` (`signoff run --only bench`) |
-| ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices | `make latency` |
-| report latency, west-most slice to report pins | at most 5 | 4 | `make latency` |
-| slice size | about 24,000 cells | 37,424 cells at LAGS = 4 | runs/pme_slice_synth.rst |
-| top size | about 17,000 cells | see runs/ | first top synthesis |
-| slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 51.2% | runs/pme_slice_place.rst |
-| SLVT share | at most 28% | 0% placed, pme_slice | runs/pme_slice_place.rst |
-| static IR drop | 1.0% slice, 2.0% top | not yet run | |
-| coverage, lines and branches | at least 90% | passed | `signoff run --only coverage` on pme_top |
-| mutants | 85% of 30, 70% of 20 in control | passed on pme_top | `signoff run --only mutants` on pme_top |
+| clock, pme_slice | 983.04 MHz (1017.25 ps), placed WNS no worse than -51 ps | placed WNS -25.2 ps at SS; -12.5 ps in the later run 9 | runs/pme_slice_place.rst, runs/pme_slice_route.rst |
+| clock, pme_top | as above | -620.8 ps after global placement, not legal yet (open) | runs/pme_top_place.rst |
+| pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
+| ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices | `make latency` on RTL |
+| report latency, west-most slice to report pins | at most 5 | 5 | `make latency` on RTL |
+| slice size | about 24,000 cells | 37,609 at synthesis, LAGS = 4 | runs/pme_slice_synth.rst |
+| top size, own logic | about 17,000 cells | 36,027 at synthesis | runs/pme_top_place.rst |
+| slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 51.4% | `make pme_slice-check-floorplan` |
+| top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um, channels 12 um | runs/pme_top_place.rst |
+| SLVT share | at most 28% | 0% placed slice | `make pme_slice-check-floorplan` |
+| static IR drop | 1.0% slice, 2.0% top | not run yet (open) | |
+| coverage, lines and branches | at least 90% | passed at both levels | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 19 of 20; top in CI | `signoff run --only mutants` |
 
 ## Tools
 

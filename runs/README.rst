@@ -92,9 +92,9 @@ global-route overflow, where global routing ran.
      - 792.2 x 254.6 um
    * - `pme_top place 5 <pme_top_place.rst>`_
      - pme_top
-     - global placement and resizing
-     - -620.8
-     - -52,037
+     - detailed placement (4 cells not legal)
+     - -1,093.5
+     - -189,646
      - 2.4
      -
      -

@@ -40,9 +40,25 @@ legalization:
 The worst path starts at ``u_window/word_address`` and spends about 400 ps in a
 chain of five ``BUFx6f`` placed by the resizer before 20 levels of the drop
 check against the held windows. The window unit's cells are spread between the
-west strip and the stations, so its own paths cross the die. Detailed
-placement, with a displacement limit of 120 x 60 um, had not finished after 45
-minutes, and the run was left out of this record's figures.
+west strip and the stations, so its own paths cross the die.
+
+Detailed placement, with a displacement limit of 120 x 60 um, ran for 50
+minutes and left 4 of 33,782 cells unplaced, all in combiner 0's fence:
+
+::
+
+    Total Placement Failures:          4
+    [INFO DPL-0035]  east\[0\].u_combiner/place17303
+    [ERROR DPL-0036] Detailed placement failed.
+
+On that nearly legal database setup misses by 1,093.5 ps (TNS -189.6 ns),
+because legalization moved cells that global placement had left over the
+slices up to the displacement limit away from their drivers:
+
+::
+
+    carrier[0].u_channel/command_slot[14]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  948.5 2041.9 -1093.5 (VIOLATED)
+    u_finished_transfer/held[12]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  949.9 1976.1 -1026.2 (VIOLATED)
 
 .. list-table::
    :header-rows: 1
@@ -56,19 +72,23 @@ minutes, and the run was left out of this record's figures.
    * - outline
      - 792.2 x 254.6 um
      - 808.2 x 254.6 um
-   * - WNS
-     - -1,232 ps
+   * - WNS before legalization
+     -
      - -621 ps
-   * - TNS
+   * - WNS after legalization
+     - -1,232 ps
+     - -1,093 ps
+   * - TNS after legalization
      - -1,040 ns
-     - -52.0 ns
+     - -189.6 ns
    * - unplaced cells
      - 54
-     - legalization not finished
+     - 4
 
-Next, to reach the placement target of -51 ps: a fence for each window unit
-next to its carrier's gate registers, a register between the drop check's
-address compare and the damaged flag, and a displacement limit that the
-legalizer can meet once no cells are left over the slices.
+Next, to reach the placement target of -51 ps: placement blockages over the
+slices, so that global placement leaves no cell there and legalization moves
+nothing far, fences for the window units next to their carrier's gate
+registers, and a register between the drop check's address compare and the
+damaged flag.
 
 .. image:: pme_top_place_5.png

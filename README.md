@@ -23,7 +23,7 @@ Figures come from commit 2ef5a3d and the runs named.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, pme_slice | 983.04 MHz (1017.25 ps), placed WNS no worse than -51 ps | placed WNS -25.2 ps at SS; -12.5 ps in the later run 9 | runs/pme_slice_place.rst, runs/pme_slice_route.rst |
-| clock, pme_top | as above | -620.8 ps after global placement, not legal yet (open) | runs/pme_top_place.rst |
+| clock, pme_top | as above | -1,093.5 ps after legalization, 4 cells not legal (open) | runs/pme_top_place.rst |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices | `make latency` on RTL |
 | report latency, west-most slice to report pins | at most 5 | 5 | `make latency` on RTL |

@@ -18,7 +18,7 @@ listed in `signoff/pending` with its figure. The RTL is not frozen yet.
 
 ## Targets
 
-Figures come from commit 2ef5a3d and the runs named.
+Figures come from commit 0615f6b (CI, 22 minutes) and the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,8 +33,8 @@ Figures come from commit 2ef5a3d and the runs named.
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um, channels 12 um | runs/pme_top_place.rst |
 | SLVT share | at most 28% | 0% placed slice | `make pme_slice-check-floorplan` |
 | static IR drop | 1.0% slice, 2.0% top | not run yet (open) | |
-| coverage, lines and branches | at least 90% | passed at both levels | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 19 of 20; top in CI | `signoff run --only mutants` |
+| coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
+| mutants | 85% of 30, 70% of 20 in control | slice passed; top 22 of 30 and 17 of 20 (open) | `signoff run --only mutants` in CI |
 
 ## Tools
 
@@ -47,10 +47,15 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make ci`: the function checks of both levels (`signoff run --only
-lock,design,bench`), coverage and mutants, the latency script, the slice flow
-through placement with its floorplan and placement checks, and `signoff run
---early` on the placed slice and the synthesized top.
+runs `make -j4 -O ci` (about 22 minutes): the function checks of both levels
+(`signoff run --only lock,design,bench`), coverage and mutants, the latency
+script, the slice flow through placement with its floorplan and placement
+checks, and `signoff run --early` on the placed slice and on the top,
+synthesized against the slice views committed in `views/` (written from the
+placed slice, so their timing is an estimate). Open items in `signoff/pending`
+keep a failing check open rather than failed. The project's own checks outside
+CI are `make model` (Murphi), `make fourstate` (Icarus), `make unit` and
+`scripts/scan_shift.sh`.
 
 ## Layout
 

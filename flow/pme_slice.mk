@@ -14,6 +14,10 @@ PME_SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # LVT and RVT only and repair takes SLVT where a path needs it
 PME_SLICE_SYNTH_DONT_USE = $(PME_SLICE_DONT_USE) *_ASAP7_75t_SL
 
+# detailed routing is most of the run and the only step that scales, so it gets eight threads;
+# a fixed count keeps its result repeatable
+PME_SLICE_ROUTE_CORES = 8
+
 PME_SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PME_SLICE_CONFIG) \
 	WORK_HOME=$(PME_SLICE_WORK) \
@@ -85,7 +89,8 @@ pme_slice-grt: pme_slice-cts
 
 pme_slice-route: pme_slice-grt
 	$(call pme_slice_stage,route,$(PME_SLICE_ROUTE_INPUTS),\
-		$(PME_SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+		$(PME_SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(PME_SLICE_DONT_USE)" \
+			NUM_CORES=$(PME_SLICE_ROUTE_CORES))
 
 pme_slice-final: pme_slice-route
 	$(call pme_slice_stage,final,$(PME_SLICE_FINAL_INPUTS),\

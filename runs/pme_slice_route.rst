@@ -203,6 +203,45 @@ crowds the detailed router was not tested.
      - +0.1 ps after repair, -108 ps, 74.9 ps
      - -88.5 ps, -106.7 ps, 20.5 ps (no repair)
 
+Run 10: pins on track, channel subtrees
+--------------------------------------
+
+Run 9's first routing pass warned on every SRAM pin::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term u_buffer/g_ram\[0\].u_sram/u_ram/rd_out[0]
+
+The fakeram pins lie on the 0.048 um M4 pitch counted from the macro's
+origin, and the row, placed flush with the core's north edge, stood 6 nm off
+that grid (origin at 33.99 um). Run 10 lowers the row onto the grid (33.984
+um), and ``scripts/check_slice_floorplan.tcl`` now checks that every SRAM pin
+lies on a track of its layer (item ``sram_tracks``; it failed on run 9's
+placement and on ``tests/cases/slice_sram_off_track.tcl`` with 1,068 pins off
+track, and passes on run 10).
+
+The late leaves of run 9 came from one level-3 branch placed just east of
+SRAM 3 at (100.1, 91.5) um, which fed twelve leaves in the east channel. Over
+an SRAM only M5 is free and it runs north to south, so the routed branch went
+round through the channel's south mouth, and its leaves arrived 90 ps late
+with 390 ps of slew. Before the tree is built, the registers inside each
+channel now get a root buffer of their own at the channel's mouth
+(``flow/pme_slice/cts_pre.tcl``), and the tree builder grows a subtree for them
+inside the channel. The two SRAMs of each channel share a branch buffer at
+that channel's mouth (``flow/pme_slice/cts_post.tcl``); a branch shared by both
+channels crossed SRAMs 1 and 2 and came 85 ps late. A trial on run 9's
+placement, timed with global-route parasitics at SS, showed the effect::
+
+    leaf or SRAM buffer                     input arrival   input slew
+    run 9 channel leaves (worst)               305.2 ps      395.3 ps
+    trial channel leaves (worst)               213.3 ps       51.2 ps
+    trial SRAM 0 and 1, shared branch          283.5 ps      248.5 ps
+    trial SRAM 2 and 3, own channel            214.3 ps       66.3 ps
+
+With the row moved and 994 hold buffers from the tree stage, the first global
+route of run 10 left three vertical overflows at the east channel's mouth
+(72.96, 33.63 um), and the vertical layers M3 and M5 now keep 7% in reserve
+instead of 10% (``flow/pme_slice/grt_pre.tcl``, as the router's GRT-0704
+suggested). The second global route had no overflow.
+
 Open items
 ----------
 

@@ -117,6 +117,30 @@ foreach entry $row side {east west east west} {
 }
 report sram_pins $facing "signal pins on the channel side of every macro"
 
+# the router reaches an sram pin cleanly only where a track of the pin's layer runs through its
+# centre
+set off_track 0
+set first_off ""
+foreach entry $row {
+  set inst [lindex $entry 1]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set tracks [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$tracks eq "NULL" || [lsearch -exact -integer [$tracks getGridY] $centre] < 0} {
+      incr off_track
+      if {$first_off eq ""} {
+        set first_off "(first [$inst getName]/[[$iterm getMTerm] getName] at [um $centre] um)"
+      }
+    }
+  }
+}
+report sram_tracks [expr {$off_track == 0}] "$off_track sram pin shapes off their layer's tracks $first_off"
+
 # keep-outs
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)

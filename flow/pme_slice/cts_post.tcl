@@ -2,9 +2,10 @@
 # each sram clock pin gets a leaf buffer of its own beside the pin. The pins sit at the north end
 # of the channels, 50 to 60 um from the nearest flops, and an sram hung on a register leaf was
 # clocked 77 ps after the registers, so that the hold buffers for its 50 ps of hold filled the
-# channels. The leaf buffers are fed from the tree two levels above the register leaf nearest to
-# each pin, through a branch buffer of their own beside that level's driver, because their long
-# wires hung on the tree net itself slowed every register below it by 35 ps once routed.
+# channels. The leaf buffers of one channel share a branch buffer at the channel's mouth, fed from
+# the tree two levels above the register leaf nearest to that mouth. Long wires hung on the tree
+# net itself slowed every register below it by 35 ps once routed, and a branch shared by both
+# channels crossed two srams and came 85 ps late at global route.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 
@@ -54,35 +55,48 @@ set branches {}
 foreach entry $::sram_clock_pins {
   set pin [lindex $entry 0]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net sinks
-    foreach sink $sinks {
-      lassign $sink x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  set mouth ""
+  foreach channel $::sram_channels {
+    lassign $channel left right bottom
+    if {$pin_x >= $left - 1000 && $pin_x <= $right + 1000} {
+      set mouth [list [expr {($left + $right) / 2}] $bottom]
     }
   }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set branch [[$leaf_buffer findITerm A] getNet]
-  set tap [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
-  if {![dict exists $branches $tap]} {
+  if {$mouth eq ""} {
+    error "sram clock pin of [[$pin getInst] getName] faces no channel"
+  }
+  lassign $mouth mouth_x mouth_y
+
+  if {![dict exists $branches $mouth]} {
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf net sinks
+      foreach sink $sinks {
+        lassign $sink x y
+        set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set level [[$leaf_buffer findITerm A] getNet]
+    set tap [[[[$level getFirstOutput] getInst] findITerm A] getNet]
     set tap_driver [[$tap getFirstOutput] getInst]
     set branch_buffer [odb::dbInst_create $block [$tap_driver getMaster] "sram_clock_branch_$index"]
     set branch [odb::dbNet_create $block "sram_clock_tap_$index"]
     $branch setSigType CLOCK
     [$branch_buffer findITerm A] connect $tap
     [$branch_buffer findITerm Y] connect $branch
-    lassign [$tap_driver getLocation] x y
-    $branch_buffer setLocation $x $y
+    $branch_buffer setLocation $mouth_x [expr {$mouth_y - [ord::microns_to_dbu 2.0]}]
     $branch_buffer setPlacementStatus PLACED
-    dict set branches $tap $branch
+    dict set branches $mouth $branch
+    puts "sram clock branch [$branch_buffer getName] at the mouth [expr {$mouth_x / 1000.0}] um, beside [$best getName]"
   }
-  set branch [dict get $branches $tap]
+  set branch [dict get $branches $mouth]
+
   set sram [$pin getInst]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
@@ -93,7 +107,7 @@ foreach entry $::sram_clock_pins {
   set side [expr {[$sram getOrient] eq "MY" ? 1.0 : -3.0}]
   $buffer setLocation [expr {$pin_x + [ord::microns_to_dbu $side]}] [expr {$pin_y - [ord::microns_to_dbu 1.0]}]
   $buffer setPlacementStatus PLACED
-  puts "sram clock [$sram getName] on [$buffer getName] from [$branch getName], beside [$best getName]"
+  puts "sram clock [$sram getName] on [$buffer getName] from [$branch getName]"
   incr index
 }
 global_connect

@@ -23,7 +23,11 @@ set master [[lindex $macros 0 1] getMaster]
 set sram_width [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
 set row_left $core_left
-set row_bottom [expr {$core_top - $sram_height}]
+
+# the sram pins lie on the M4 track pitch (0.048 um) counted from the macro's origin, so the row
+# is lowered onto that grid. Placed 6 nm off it, every pin of the four srams was off track
+# (DRT-0419) and the router's first pass left 17,835 violations.
+set row_bottom [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
 
 set offsets [list 0.0 \
   [expr {$sram_width + $::env(SRAM_CHANNEL)}] \

@@ -31,7 +31,14 @@ Testbench
 rising edge of ``clk``, so the two stay aligned whatever the rounding of the
 period. Every input is driven at a falling edge of ``clk`` and every output is
 sampled at a rising edge. Resets are asserted and released a quarter period
-after a falling edge.
+after a falling edge, except at the start of a run. There both resets are
+driven high at time zero and low 0.1 ns later, before the first rising edge of
+``clk``, so the reset synchronizers clear on that falling edge whatever values
+the simulator started from. The design's assertions are held off for four
+rising edges of ``clk`` after ``rst_n`` falls, because the slices' reset
+passes through two registers (the station's ``slice_rst_n`` and the
+slice's ``rst_n_q``) and their units keep their starting values until the edge
+after that.
 
 Ingress is kept in one queue per carrier. A test pushes symbols, partial
 symbols and idle cycles, and the driver presents one entry per cycle, with
@@ -134,8 +141,9 @@ Runs
    * - ``+test=lanes``
      - unequal lane valids inside and outside windows on both carriers:
        LANE_MISMATCH, the damaged flag, and a clean window after a damaged one.
-       Carrier 1 runs near full scale and the backpressure run near zero, which
-       takes the shared exponent to both ends of its range
+       Both carriers run near full scale here and carrier 1 near zero in the
+       backpressure run, which takes the shared exponent to both ends of its
+       range
    * - ``+test=same_cycle``
      - the same window and job on carrier 0 alone, carrier 1 alone, then both
        together: each lead beat comes at the same cycle as alone, and the two
@@ -151,7 +159,9 @@ Runs
        (EVENTS[2]), arming a window that is not free, a write and a read of one
        register in the same cycle, AW and W on different cycles, a second access
        while a response waits, and 250 random accesses, a third of them
-       window programs near the size limit with random byte strobes
+       window programs near the size limit with random byte strobes. The gap
+       stays low, so every window is armed in turn and stays armed while all
+       WIN_CONTROL registers and the other words at offset 4 of a block are read
    * - ``+test=core_reset``
      - ``rst_n`` alone while one job runs, another is issued during capture and
        a third waits: JOB_LOST, EVENTS[0], JOB_DONE kept, every window free, arm
@@ -170,7 +180,8 @@ Runs
        deadline that has wrapped, an urgent job started while a five-pass job
        runs (reported after it), a JOB_CONFIG write to a running job (no
        effect), the hold bit cleared while jobs on the window run (released
-       after the last), and equal powers on every lag (lags 0, 1 and 2 kept)
+       after the last), and equal powers on every lag (lags 0, 1 and 2 kept).
+       Carrier 0 runs near full scale, so its second and third peaks are large
 
 Throughput figure
 -----------------
@@ -257,13 +268,18 @@ The slice is signed off with the top-level testbench standing where its first
 copy sits, and the mutation check plants its faults in that copy. Some faults
 of one slice cannot be seen at the top, because the combiner ORs the flags of a
 carrier's four slices and the arbiter never sends a PASS while one waits in the
-slice's staging register. ``tb/pme_slice_tb.sv`` (module ``pme_slice_tb``)
-therefore drives one slice alone at its ports, from the specification, and is
-listed as an extra bench of the slice's sign-off configuration. It predicts
-every lag beat bit for bit with the model's Gold sequence, compressor, sine
-table and accumulator width, and computes the lag power itself from the
-specification's formulas, because the model has no function for one slice's
-pass.
+slice's staging register. Nor does the top's traffic reach the slice's own
+8,192-RE limit, because the window gate stops first, or a second word in the
+write buffer, because a CLOSE reaches the slice several cycles after the
+window's last RE, when its last full word has been written. A window command
+never meets the slice's reset either, because the station clears ``job_valid``
+a cycle before the slice's reset register rises. ``tb/pme_slice_tb.sv``
+(module ``pme_slice_tb``) therefore drives one slice alone at its ports, from
+the specification, and is listed as an extra bench of the slice's sign-off
+configuration. It predicts every lag beat bit for bit with the model's Gold
+sequence, compressor, sine table and accumulator width, and computes the lag
+power itself from the specification's formulas, because the model has no
+function for one slice's pass.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +318,30 @@ pass.
 
 In every run it checks all 64 bits of every lag beat, the order of beats and
 passes, the parity of the last beat, the spacing of lag beats, the ready rule
-of both channels, and ``job_ready`` and ``lag_valid`` during reset.
+of both channels, and ``job_ready`` and ``lag_valid`` during reset. ``rst_n``
+is low from time zero, and the slice's assertions are held off for the first
+four rising edges of ``clk``, by which time its registered reset has cleared
+every unit.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh`` simulates the scan chains of netlists under Icarus
+with the kit's cell models. Given one netlist, it checks the four chains of a
+slice. Given a top netlist and then a slice netlist, it links module
+``pme_slice`` from the second into all eight copies and checks the ten chains
+of ``pme_top``. Each chain is traced from ``scan_out`` back to ``scan_in``
+through buffers, inverters, scan flip-flops and the scan ports of the slices,
+and every scan flip-flop must lie in exactly one chain. With ``scan_en`` and
+``test_mode`` high and ``clk`` and ``aclk`` pulsed together every 5 ns, random
+bits are shifted in for 64 cycles more than the longest chain has flip-flops,
+and every bit that leaves a chain before the capture is compared at
+``scan_out``. After one capture cycle, the value that each flip-flop saw on its
+D pin is compared as the chains are unloaded. The script prints ``SCAN PASS``
+or ``SCAN FAIL``, and it must fail on the netlists made by
+``tests/cases/scan_stuck_enable.sh`` (the first scan flip-flop of a netlist
+with its scan enable tied low) and ``tests/cases/scan_slice_order.sh`` (two
+scan inputs of the first slice exchanged in a top netlist).
 
 Not covered
 -----------
@@ -316,4 +355,13 @@ Not covered
 * Accumulator overflow, reads of SRAM words that were never written, and
   ``rpt_data`` held stable while ``rpt_ready`` is low (not required by the
   interface manual).
-* The scan ports, which are held at zero.
+* The scan ports, which are held at zero, and with them the test pins of the
+  clock gates.
+* Changes to ``lag_data`` while ``lag_valid`` is low, such as those of the
+  power unit's clock gate, because the combiner ignores lag data without its
+  valid.
+* The job-channel credit of one station, since the four slices of a carrier
+  always return their credits in the same cycle.
+* The arbiter's scan stage in the first cycle after either reset, when no job
+  can be pending, so the next scan starts from a clean state whatever that
+  stage held.

@@ -98,6 +98,16 @@ module pme_slice_tb;
     end
   end
 
+  // design assertions
+
+  // hold the assertions off for four clk edges, because the slice registers rst_n before use and
+  // its units keep their starting values until the edge after that
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // reporting
 
   function automatic void fail(string message);

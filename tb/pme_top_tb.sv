@@ -158,6 +158,18 @@ module pme_top_tb;
     end
   end
 
+  // design assertions
+
+  // hold the assertions off until four clk edges after rst_n falls, because the slices' reset comes
+  // two flip-flops behind it (slice_rst_n in the station, rst_n_q in the slice) and their units only
+  // clear on the edge after that
+  initial begin
+    $assertoff;
+    @(negedge rst_n);
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // reporting
 
   function automatic void fail(string message);
@@ -314,7 +326,8 @@ module pme_top_tb;
       ing_re_index[12 * c +: 12] = item[c].index;
       ing_iq[128 * c +: 128] = item[c].iq;
     end
-    if (rst_n) model.cycle(ing_gap, ing_valid, ing_sym_start, ing_slot, ing_re_index, ing_iq);
+    // a clock that starts high falls at time zero, before any cycle of the design
+    if (rst_n && $realtime > 0) model.cycle(ing_gap, ing_valid, ing_sym_start, ing_slot, ing_re_index, ing_iq);
     case (ready_mode)
       0: rpt_ready = 0;
       1: rpt_ready = 1;
@@ -1096,7 +1109,7 @@ module pme_top_tb;
     word[0] = window_word(1, 4, 2, 0, 0, 2);
     word[1] = window_word(1, 4, 2, 1, 4, 2);
     carrier1_word = window_word(0, 6, 4, 2, 1, 3);
-    set_channel(0, 300, 12, 9, word[0]);
+    set_channel(0, 300, 12, 9, word[0], 9000, 2000);
     set_channel(1, 301, 13, 10, carrier1_word, 9000, 2000);
     arm_window(0, 0, word[0], 1);
     arm_window(0, 1, word[1], 1);
@@ -1337,6 +1350,18 @@ module pme_top_tb;
     for (int i = 0; i < 8; i++) check_register('h044 + 16 * i);
     check_register('h004);
     check_register('h104);
+
+    // with the gap low every window stays armed, and its arm bit must show in its own WIN_CONTROL and in
+    // no other word at offset 4
+    for (int w = 1; w < 8; w++) begin
+      if (w == 5) continue;
+      arm_window(w / 4, w % 4, window_word(w, 2, 2, 0, 0, 1), 0);
+      for (int i = 0; i < 8; i++) check_register('h044 + 16 * i);
+      check_register('h004);
+      check_register('h014);
+      check_register('h024);
+      check_register('h104 + 32 * w);
+    end
 
     // write and read of one register in the same cycle
     axi_acquire();
@@ -1605,7 +1630,7 @@ module pme_top_tb;
     word[0] = window_word(0, 8, 2, 0, 0, 2);
     word[1] = window_word(0, 4, 2, 1, 0, 2);
     for (int c = 0; c < 2; c++) begin
-      set_channel(c, 2000 + c, 50 + c, 60 + c, word[c]);
+      set_channel(c, 2000 + c, 50 + c, 60 + c, word[c], c == 0 ? 9000 : 1400, c == 0 ? 2000 : 300);
       arm_window(c, 0, word[c], 1);
       push_idle(c, 64, 1);
       push_symbols(c, 0, 3, 0, 120, 1, 10);
@@ -1736,8 +1761,8 @@ module pme_top_tb;
     watchdog_cycles = (test == "workload") ? 150000 : 80000;
     model = new(LAGS);
 
-    rst_n = 0;
-    aresetn = 0;
+    rst_n = 1;
+    aresetn = 1;
     rpt_ready = 1;
     ing_iq = 0;
     ing_valid = 0;
@@ -1757,6 +1782,12 @@ module pme_top_tb;
     scan_en = 0;
     test_mode = 0;
     scan_in = 0;
+
+    // both resets start high and fall before the first clk edge, so every synchronizer sees a falling
+    // edge and clears at once whatever the variables held at time zero
+    #0.1;
+    rst_n = 0;
+    aresetn = 0;
 
     // rst_n is released first, so the register file comes up with EVENTS clear
     repeat (12) @(negedge clk);

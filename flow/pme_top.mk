@@ -23,12 +23,30 @@ PME_TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/
 PME_TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 PME_TOP_SYNTH_INPUTS = $(PME_TOP_RTL) constraints/pme_top_func.sdc flow/pme_top/parasitics.tcl $(PME_TOP_SLICE_VIEWS)
 PME_TOP_FLOORPLAN_INPUTS = $(PME_TOP_STAMPS)/synth $(foreach hook,pins scan slices fences pdn,flow/pme_top/$(hook).tcl)
-PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre.tcl flow/pme_top/global_place_post.tcl
+PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre.tcl flow/pme_top/global_place_post.tcl \
+  flow/pme_top/scan_chains.tcl flow/pme_top/detail_place_pre.tcl
+PME_TOP_CTS_INPUTS = $(PME_TOP_STAMPS)/place flow/pme_top/cts_pre.tcl flow/pme_top/post_cts.tcl \
+  $(PME_TOP_SLICE_DIR)/pme_slice_ss.insertion
+PME_TOP_GRT_INPUTS = $(PME_TOP_STAMPS)/cts
+PME_TOP_ROUTE_INPUTS = $(PME_TOP_STAMPS)/grt
+PME_TOP_FINAL_INPUTS = $(PME_TOP_STAMPS)/route flow/pme_top/final_pre.tcl
 
 # each stage hashes its own section of the settings, so that a placement setting reruns placement only
 PME_TOP_SYNTH_SETTINGS = sed '/^\# floorplan/,$$d' $(PME_TOP_CONFIG)
 PME_TOP_FLOORPLAN_SETTINGS = sed -n '/^\# floorplan/,/^\# placement/p' $(PME_TOP_CONFIG)
-PME_TOP_PLACE_SETTINGS = sed -n '/^\# placement/,$$p' $(PME_TOP_CONFIG)
+PME_TOP_PLACE_SETTINGS = sed -n '/^\# placement/,/^\# clock tree/p' $(PME_TOP_CONFIG)
+PME_TOP_CTS_SETTINGS = sed -n '/^\# clock tree/,/^\# global route/p' $(PME_TOP_CONFIG)
+PME_TOP_GRT_SETTINGS = sed -n '/^\# global route/,/^\# detailed route/p' $(PME_TOP_CONFIG)
+PME_TOP_ROUTE_SETTINGS = sed -n '/^\# detailed route/,/^\# finishing/p' $(PME_TOP_CONFIG)
+PME_TOP_FINAL_SETTINGS = sed -n '/^\# finishing/,$$p' $(PME_TOP_CONFIG)
+
+# stale results of each stage, cleared before it runs; detailed routing overwrites its own
+PME_TOP_CLEAN_synth = clean_synth
+PME_TOP_CLEAN_floorplan = clean_floorplan
+PME_TOP_CLEAN_place = clean_place
+PME_TOP_CLEAN_cts = clean_cts
+PME_TOP_CLEAN_grt = clean_route
+PME_TOP_CLEAN_final = clean_finish
 
 # A stage runs again when the hash of its inputs' content, its settings and the variables it was run
 # with differs from the one stamped after its last good run. Dates are ignored, so the ORFS do- targets are used.
@@ -39,13 +57,14 @@ define pme_top_stage
 	  echo "pme_top $(1): up to date"; \
 	else \
 	  rm -f $(PME_TOP_STAMPS)/$(1) && \
-	  $(PME_TOP_ORFS) clean_$(1) && \
+	  $(if $(PME_TOP_CLEAN_$(1)),$(PME_TOP_ORFS) $(PME_TOP_CLEAN_$(1)) &&) \
 	  $(PME_TOP_ORFS) $(3) && \
 	  echo $$hash > $(PME_TOP_STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: pme_top-synth pme_top-floorplan pme_top-place pme_top-picture pme_top-check
+.PHONY: pme_top-synth pme_top-floorplan pme_top-place pme_top-cts pme_top-grt pme_top-route pme_top-final \
+  pme_top-picture pme_top-check
 
 pme_top-synth: $(PME_TOP_SLICE_TARGET)
 	$(call pme_top_stage,synth,$(PME_TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(PME_TOP_SYNTH_SETTINGS))
@@ -55,6 +74,18 @@ pme_top-floorplan: pme_top-synth
 
 pme_top-place: pme_top-floorplan
 	$(call pme_top_stage,place,$(PME_TOP_PLACE_INPUTS),do-place,$(PME_TOP_PLACE_SETTINGS))
+
+pme_top-cts: pme_top-place
+	$(call pme_top_stage,cts,$(PME_TOP_CTS_INPUTS),do-cts,$(PME_TOP_CTS_SETTINGS))
+
+pme_top-grt: pme_top-cts
+	$(call pme_top_stage,grt,$(PME_TOP_GRT_INPUTS),do-grt,$(PME_TOP_GRT_SETTINGS))
+
+pme_top-route: pme_top-grt
+	$(call pme_top_stage,route,$(PME_TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PME_TOP_ROUTE_SETTINGS))
+
+pme_top-final: pme_top-route
+	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds,$(PME_TOP_FINAL_SETTINGS))
 
 PME_TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -9,6 +9,7 @@ export DESIGN_NICKNAME = pme_top
 export SLICE_LEF ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/pme_slice.lef
 export SLICE_LIB_SS ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/pme_slice_ss.lib
 export SLICE_LIB_FF ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/pme_slice_ff.lib
+export SLICE_GDS ?= $(PROJECT_DIR)/build/pme_slice/results/asap7/pme_slice/base/6_final.gds
 export ADDITIONAL_LIBS = $(SLICE_LIB_SS)
 
 # corners
@@ -73,9 +74,26 @@ export ENABLE_DPO = 0
 # by 68% and diverged (GPL-0307), so congestion is judged by a global route of the placed top instead
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_pre.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_INSERTION_SS ?= $(dir $(SLICE_LIB_SS))pme_slice_ss.insertion
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 25
+
+# global route
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export ADDITIONAL_GDS += $(SLICE_GDS)

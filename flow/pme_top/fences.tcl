@@ -114,3 +114,43 @@ foreach {carrier bottom top} [list \
   puts "combiner fence for carrier $carrier: $count cells"
 }
 
+
+# west units
+# the ingress, window, channel, arbiter and register units share the west strip. Left unfenced,
+# the window unit's drop check spread from the strip to the stations behind five repair buffers,
+# and cells of the channel units were left over the slices and legalized up to 120 um away.
+set west_edge 1e12
+foreach slice $slices {
+  set west_edge [expr {min($west_edge, [[$slice getBBox] xMin])}]
+}
+set region [odb::dbRegion_create $block "west_units"]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] \
+  [expr {$west_edge - [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]}] [$core yMax]
+set group [odb::dbGroup_create $region "west_units"]
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(\\?carrier\\?\[\d\\?\]\.u_(window|channel)|u_(ingress|registers|arbiter|request_transfer|finished_transfer|core_reset|axi_reset))} [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no west unit cells found"
+}
+puts "west fence: $count cells"
+
+# egress at the mouth of the middle channel, between the combiner fences
+set region [odb::dbRegion_create $block "egress"]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $strip_left [expr {$channel_low - $mouth}] [$core xMax] [expr {$channel_high + $mouth}]
+set group [odb::dbGroup_create $region "egress"]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match "u_egress*" [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts "egress fence: $count cells"
+

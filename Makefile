@@ -52,3 +52,23 @@ unit:
 	tests/unit/slice/run.sh
 	tests/unit/correlator/run.sh
 	tests/unit/top/run.sh
+
+# flat timing of the top with every slice by its own netlist and SPEF
+.PHONY: flat-timing bus-plan
+
+# the slice maps to LVT, RVT and SLVT and the top repairs with SLVT, so all three are read
+FLAT_ORFS_LIBS = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pme_top/config.mk \
+  ASAP7_USE_VT='LVT RVT SLVT'
+FLAT_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+flat-timing:
+	SS_LIBS="$$($(FLAT_ORFS_LIBS) print-WC_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(FLAT_SRAM_LIB)" \
+	FF_LIBS="$$($(FLAT_ORFS_LIBS) print-BC_NLDM_LIB_FILES | sed 's/^[^:]*: //') $(FLAT_SRAM_LIB)" \
+	  sta -exit -no_init scripts/flat_timing.tcl
+
+# bus plan of the routed top
+BUS_PLAN_ODB ?= build/pme_top/results/asap7/pme_top/base/6_final.odb
+
+bus-plan:
+	BUS_PLAN_ODB=$(BUS_PLAN_ODB) BUS_PLAN_COMMAND="make bus-plan" \
+	  openroad -exit -no_init scripts/bus_plan.tcl

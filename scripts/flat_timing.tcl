@@ -1,0 +1,489 @@
+set results_top build/pme_top/results/asap7/pme_top/base
+set results_slice build/pme_slice/results/asap7/pme_slice/base
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top_netlist [setting TOP_NETLIST $results_top/6_final.v]
+set top_spef [setting TOP_SPEF $results_top/6_final.spef]
+set slice_netlist [setting SLICE_NETLIST $results_slice/6_final.v]
+set slice_spef [setting SLICE_SPEF $results_slice/6_final.spef]
+set out [setting FLAT_OUT build/flat-timing]
+set no_parasitics [expr {[setting FLAT_NO_PARASITICS 0] eq "1"}]
+set tree_built [expr {[setting FLAT_CLOCK_TREE_BUILT 1] eq "1"}]
+set modes {func shift}
+set corners {ss ff}
+file mkdir $out
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# driver
+# Each mode and corner gets a session of its own, because OpenSTA can't drop one mode's
+# constraints for the next.
+if {![info exists ::env(FLAT_SESSION)]} {
+  set jobs [setting FLAT_JOBS 2]
+  set sessions {}
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend sessions [list $mode $corner]
+    }
+  }
+  set running {}
+  set failed {}
+  set queue $sessions
+  while {[llength $queue] || [llength $running]} {
+    while {[llength $queue] && [llength $running] < $jobs} {
+      set queue [lassign $queue session]
+      lassign $session mode corner
+      set ::env(FLAT_SESSION) $session
+      set log $out/flat_${mode}_$corner.log
+      set channel [open "|[list [info nameofexecutable] -exit -no_init [info script] >& $log]" w]
+      unset ::env(FLAT_SESSION)
+      lappend running [list $channel $mode $corner]
+    }
+    set running [lassign $running first]
+    lassign $first channel mode corner
+    if {[catch {close $channel} message]} {
+      lappend failed "$mode/$corner"
+    }
+  }
+
+  set summary {}
+  foreach session $sessions {
+    lassign $session mode corner
+    set report $out/flat_${mode}_$corner.rpt
+    set verdict ""
+    if {[file exists $report]} {
+      set channel [open $report]
+      set text [read $channel]
+      close $channel
+      puts -nonewline $text
+      regexp -line {^session (\S+) (\S+): (PASS|FAIL)} $text -> - - verdict
+    } else {
+      puts "$mode/$corner: no report, see $out/flat_${mode}_$corner.log"
+    }
+    if {$verdict ne "PASS" && "$mode/$corner" ni $failed} {
+      lappend failed "$mode/$corner"
+    }
+    lappend summary [format "%-6s %-3s %s" $mode $corner [expr {$verdict eq "" ? "no verdict" : $verdict}]]
+  }
+  puts ""
+  puts [join $summary \n]
+  if {$no_parasitics} {
+    puts "note: FLAT_NO_PARASITICS=1, no SPEF was read, so the figures are without wires"
+  }
+  puts [expr {[llength $failed] ? "FLAT FAIL" : "FLAT PASS"}]
+  exit [expr {[llength $failed] ? 1 : 0}]
+}
+
+# session
+lassign $::env(FLAT_SESSION) mode corner
+set report $out/flat_${mode}_$corner.rpt
+file delete $report
+set faults {}
+
+proc say {text} {
+  set channel [open $::report a]
+  puts $channel $text
+  close $channel
+}
+
+proc fault {text} {
+  lappend ::faults $text
+  say "FAIL $text"
+}
+
+proc finish {} {
+  set verdict [expr {[llength $::faults] ? "FAIL" : "PASS"}]
+  say "session $::mode $::corner: $verdict[expr {[llength $::faults] ? " ([llength $::faults] faults)" : ""}]"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+set worst {}
+set total {}
+set violations {}
+set slice_pins {}
+
+say "\n== $mode $corner"
+
+# inputs
+set corner_libs [setting [string toupper $corner]_LIBS ""]
+if {$corner_libs eq ""} {
+  fault "[string toupper $corner]_LIBS names no Liberty for corner $corner"
+}
+set inputs [list $top_netlist $slice_netlist constraints/pme_top_$mode.sdc {*}$corner_libs]
+if {$no_parasitics} {
+  say "note: no parasitics read (FLAT_NO_PARASITICS=1), a development run only"
+} else {
+  lappend inputs $top_spef $slice_spef
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    fault "missing $path"
+  }
+}
+if {[llength $faults]} {
+  finish
+}
+say "top netlist $top_netlist"
+say "slice netlist $slice_netlist"
+if {!$no_parasitics} {
+  say "top spef $top_spef"
+  say "slice spef $slice_spef"
+}
+
+# a SPEF of another design annotates almost nothing, so its header is checked first
+if {!$no_parasitics} {
+  foreach {path design} [list $top_spef pme_top $slice_spef pme_slice] {
+    set channel [open $path]
+    set head [read $channel 4096]
+    close $channel
+    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $head -> found]} {
+      fault "$path has no *DESIGN line"
+    } elseif {$found ne $design} {
+      fault "$path is the SPEF of $found, not $design"
+    }
+  }
+  if {[llength $faults]} {
+    finish
+  }
+}
+
+# design
+foreach path $corner_libs {
+  read_liberty $path
+}
+if {[llength [get_lib_cells -quiet */pme_slice]]} {
+  fault "a Liberty view of pme_slice is loaded, so the slice would not be timed flat"
+  finish
+}
+if {[catch {
+  read_verilog $top_netlist
+  read_verilog $slice_netlist
+  link_design -no_black_boxes pme_top
+} message]} {
+  fault "link: $message"
+  finish
+}
+
+set slices {}
+set slice_names {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "pme_slice"} {
+    lappend slices $cell
+    lappend slice_names [get_full_name $cell]
+  }
+}
+set slice_names [lsort -dictionary $slice_names]
+if {[llength $slice_names] != 8} {
+  fault "[llength $slice_names] pme_slice instances in the top, 8 expected"
+}
+foreach slice $slices {
+  if {[get_property $slice is_hierarchical] != 1} {
+    fault "[get_full_name $slice] is not linked to the slice netlist"
+  }
+}
+say "slices: [join $slice_names { }]"
+
+# parasitics
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach name $::slice_names {
+    read_spef -path $name $::slice_spef
+  }
+}
+
+if {!$no_parasitics} {
+  if {[catch read_parasitics message]} {
+    fault "read_spef: $message"
+    finish
+  }
+}
+
+# constraints
+# SIGNOFF_MODE selects the sign-off case analysis on scan_en and test_mode in the SDC
+set ::clock_tree_built $tree_built
+set ::env(SIGNOFF_MODE) $mode
+if {[catch {read_sdc constraints/pme_top_$mode.sdc} message]} {
+  fault "read_sdc: $message"
+  finish
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  say "note: FLAT_CLOCK_TREE_BUILT=0, clocks are ideal"
+}
+
+# The SDC sets port loads after the SPEF was read, and OpenSTA times such a load wrongly until
+# the SPEF is read again, so the top's SPEF is read once more.
+if {!$no_parasitics} {
+  if {[catch {read_spef $top_spef} message]} {
+    fault "read_spef: $message"
+    finish
+  }
+}
+
+# annotation
+# a driver whose net has no load (a dummy clock load, an unused input port) needs no parasitics
+proc loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "input"} {
+      return 1
+    }
+  }
+  return [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+}
+
+if {!$no_parasitics} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set counts {}
+  set lists {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set kind unannotated
+      dict set counts $kind $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set kind partial
+      dict set counts $kind $count
+    } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      dict lappend lists $kind $name
+    } elseif {[string trim $line] ne ""} {
+      set kind ""
+    }
+  }
+  if {![dict exists $counts unannotated] || ![dict exists $counts partial]} {
+    fault "report_parasitic_annotation: unparsed output"
+  } else {
+    foreach kind {unannotated partial} {
+      set listed [expr {[dict exists $lists $kind] ? [dict get $lists $kind] : {}}]
+      if {[llength $listed] != [dict get $counts $kind]} {
+        fault "report_parasitic_annotation: [dict get $counts $kind] $kind drivers, [llength $listed] listed"
+        continue
+      }
+      set missing [lmap name $listed {expr {[loaded $name] ? $name : [continue]}}]
+      if {[llength $missing]} {
+        fault "[llength $missing] $kind drivers of loaded nets, [join [lrange $missing 0 4] {, }] first"
+      } else {
+        say "parasitics: [dict get $counts $kind] $kind drivers, none with a load"
+      }
+    }
+  }
+}
+
+# path groups
+# find_timing_paths can't name the "path delay" group, so every end is put in its group here, by
+# the rules OpenSTA uses when the SDC makes no group_path
+proc path_ends {args} {
+  return [find_timing_paths -endpoint_path_count 1 {*}$args]
+}
+
+proc group_of {end} {
+  if {[$end is_path_delay]} {
+    return "path delay"
+  }
+  if {[$end is_gated_clock]} {
+    return "gated clock"
+  }
+  if {[$end check_role] in {recovery removal}} {
+    return asynchronous
+  }
+  set clock [$end target_clk]
+  if {$clock eq "NULL" || $clock eq ""} {
+    return unknown
+  }
+  return [get_name $clock]
+}
+
+set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
+foreach side {max min} {
+  foreach end [path_ends -path_delay $side -group_path_count 1000000 -slack_max 0] {
+    set group [group_of $end]
+    if {$group ni $groups} {
+      fault "an end at [get_full_name [$end pin]] in no known group ($group)"
+      continue
+    }
+    dict incr violations $group,$side
+    set slack [$end slack]
+    if {[dict exists $worst $group,$side]} {
+      dict set worst $group,$side [expr {min($slack, [dict get $worst $group,$side])}]
+      dict set total $group,$side [expr {[dict get $total $group,$side] + $slack}]
+    } else {
+      dict set worst $group,$side $slack
+      dict set total $group,$side $slack
+    }
+  }
+  foreach end [path_ends -path_delay $side -group_path_count 1 -slack_min 0] {
+    set group [group_of $end]
+    if {$group in $groups && ![dict exists $worst $group,$side]} {
+      dict set worst $group,$side [$end slack]
+      dict set total $group,$side 0.0
+    }
+  }
+}
+
+say "\npath group          setup WNS  setup TNS  hold WNS   hold TNS   (ps)"
+foreach group $groups {
+  set line [format "%-18s" $group]
+  foreach side {max min} {
+    if {![dict exists $worst $group,$side]} {
+      append line [format " %10s %10s" - -]
+      continue
+    }
+    set slack [dict get $worst $group,$side]
+    append line [format " %10s %10s" [ps $slack] [ps [dict get $total $group,$side]]]
+    if {$slack < 0} {
+      fault "$group [expr {$side eq "max" ? "setup" : "hold"}] slack [ps $slack] ps,\
+        [dict get $violations $group,$side] endpoints"
+    }
+  }
+  say $line
+}
+
+# every endpoint must lie in a group above
+foreach side {max min} {
+  set overall [sta::worst_slack_cmd $side]
+  set listed {}
+  foreach group $groups {
+    if {[dict exists $worst $group,$side]} {
+      lappend listed [dict get $worst $group,$side]
+    }
+  }
+  if {![llength $listed]} {
+    fault "no [expr {$side eq "max" ? "setup" : "hold"}] path in any group"
+  } elseif {$overall < 1.0 && abs([tcl::mathfunc::min {*}$listed] - $overall) > 1e-15} {
+    fault "worst $side slack [ps $overall] ps lies in no listed group"
+  }
+}
+
+# slice boundary
+set boundary(in) {}
+set boundary(out) {}
+foreach slice $slices {
+  foreach pin [get_pins -of_objects $slice] {
+    set direction [get_property $pin direction]
+    if {[get_property $pin name] eq "clk"} {
+      continue
+    }
+    if {$direction eq "input"} {
+      lappend boundary(in) $pin
+      dict lappend slice_pins [get_full_name $slice],in $pin
+    } elseif {$direction eq "output"} {
+      lappend boundary(out) $pin
+      dict lappend slice_pins [get_full_name $slice],out $pin
+    }
+  }
+}
+foreach {direction label} {in "into a slice" out "out of a slice"} {
+  if {![llength $boundary($direction)]} {
+    fault "no slice pins $label"
+    continue
+  }
+  say "\nworst paths $label (ps)"
+  foreach slice $slices {
+    set pins [dict get $slice_pins [get_full_name $slice],$direction]
+    foreach side {max min} {
+      set ends [path_ends -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {![llength $ends]} {
+        fault "no constrained path $label [get_full_name $slice] ($side)"
+        continue
+      }
+      set end [lindex $ends 0]
+      set start [get_full_name [[[$end path] start_path] pin]]
+      say [format "  %-9s %-5s %9s  %s -> %s" [get_full_name $slice] [expr {$side eq "max" ? "setup" : "hold"}] \
+        [ps [$end slack]] $start [get_full_name [$end pin]]]
+    }
+  }
+  say "\nworst setup path $label"
+  report_checks -through $boundary($direction) -path_delay max -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 >> $report
+}
+
+# clocks
+# an aclk register is timed against clk in one cycle, so both trees are reported
+sta::redirect_string_begin
+report_clock_latency
+set latency_text [sta::redirect_string_end]
+sta::redirect_string_begin
+report_clock_skew -setup
+set setup_skew_text [sta::redirect_string_end]
+sta::redirect_string_begin
+report_clock_skew -hold
+set hold_skew_text [sta::redirect_string_end]
+say "\nclock latency\n$latency_text\nclock skew, setup\n$setup_skew_text\nclock skew, hold\n$hold_skew_text"
+
+proc sections {text} {
+  set found {}
+  set clock ""
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)\s*$} $line -> clock]} {
+      continue
+    }
+    if {$clock ne ""} {
+      dict lappend found $clock $line
+    }
+  }
+  return $found
+}
+
+set number {-?[0-9]+(?:\.[0-9]+)?}
+set latencies [sections $latency_text]
+foreach clock {clk aclk} {
+  set rising 0
+  set earliest ""
+  set spread ""
+  if {[dict exists $latencies $clock]} {
+    foreach line [dict get $latencies $clock] {
+      if {[string trim $line] eq "rise -> rise"} {
+        set rising 1
+      } elseif {[string match "*->*" $line]} {
+        set rising 0
+      } elseif {$rising} {
+        regexp "^\\s*($number)\\s+($number) latency\\s*\$" $line -> earliest latest
+        if {[regexp "^\\s*($number) skew\\s*\$" $line -> spread]} {
+          break
+        }
+      }
+    }
+  }
+  if {$earliest eq "" || $spread eq ""} {
+    fault "clock latency of $clock: unparsed"
+    continue
+  }
+  say [format "%-5s insertion at the registers %s to %s ps, spread %s ps" $clock $earliest $latest $spread]
+}
+foreach {side text} [list setup $setup_skew_text hold $hold_skew_text] {
+  set skews [sections $text]
+  foreach clock {clk aclk} {
+    set skew ""
+    if {[dict exists $skews $clock]} {
+      foreach line [dict get $skews $clock] {
+        regexp "^\\s*($number) $side skew\\s*\$" $line -> skew
+      }
+    }
+    if {$skew eq ""} {
+      fault "$side skew of $clock: unparsed"
+      continue
+    }
+    say [format "%-5s %s skew %s ps" $clock $side $skew]
+  }
+}
+
+finish

@@ -38,7 +38,7 @@ module pme_slice_power #(
   localparam int LEVELS = 7;
   localparam int LEVEL_ROWS [LEVELS + 1] = '{24, 16, 11, 8, 6, 4, 3, 2};
 
-  logic [23:0] holding [SLOTS];
+  logic [SLOTS-1:0][23:0] holding;
   logic        operand_sign;
   logic [22:0] operand_magnitude;
   logic [46:0] tree [LEVELS + 1][ROWS];

@@ -37,7 +37,7 @@ PME_SLICE_CTS_INPUTS = $(PME_SLICE_STAMPS)/place \
 PME_SLICE_GRT_INPUTS = $(PME_SLICE_STAMPS)/cts $(PME_ROOT)/flow/pme_slice/grt_pre.tcl
 PME_SLICE_ROUTE_INPUTS = $(PME_SLICE_STAMPS)/grt
 PME_SLICE_FINAL_INPUTS = $(PME_SLICE_STAMPS)/route
-PME_SLICE_ABSTRACT_INPUTS = $(PME_SLICE_STAMPS)/final $(PME_ROOT)/flow/pme_slice/abstract.tcl \
+PME_SLICE_ABSTRACT_INPUTS = $(PME_SLICE_STAMPS)/eco $(PME_ROOT)/flow/pme_slice/abstract.tcl \
 	$(PME_ROOT)/constraints/pme_slice_func.sdc
 
 # content stamps
@@ -65,7 +65,7 @@ define pme_slice_stage
 endef
 
 .PHONY: pme_slice-synth pme_slice-floorplan pme_slice-place pme_slice-cts pme_slice-grt \
-	pme_slice-route pme_slice-final pme_slice-abstract
+	pme_slice-route pme_slice-final pme_slice-eco pme_slice-abstract
 
 pme_slice-synth:
 	$(call pme_slice_stage,synth,$(PME_SLICE_SYNTH_INPUTS),\
@@ -97,13 +97,33 @@ pme_slice-final: pme_slice-route
 		$(PME_SLICE_ORFS) do-finish DONT_USE_CELLS="$(PME_SLICE_DONT_USE)" && \
 		$(PME_SLICE_ORFS) do-gds DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
 
+# timing closure on the routed slice
+# repair on the extracted parasitics, with only new and resized cells legalized and only the nets
+# they touch routed again; the result is the flow variant eco, whose final report and GDS the
+# flow writes as for the base
+PME_SLICE_BASE = $(PME_SLICE_WORK)/results/asap7/pme_slice/base
+PME_SLICE_ECO = $(PME_SLICE_WORK)/results/asap7/pme_slice/eco
+PME_SLICE_ECO_INPUTS = $(PME_SLICE_STAMPS)/final $(PME_ROOT)/flow/pme_slice/eco.tcl
+
+.PHONY: pme_slice-eco
+pme_slice-eco: pme_slice-final
+	$(call pme_slice_stage,eco,$(PME_SLICE_ECO_INPUTS),\
+		mkdir -p $(PME_SLICE_ECO) && \
+		cp $(PME_SLICE_BASE)/6_final.odb $(PME_SLICE_ECO)/6_0_eco.odb && \
+		cp $(PME_SLICE_BASE)/6_final.sdc $(PME_SLICE_ECO)/6_0_eco.sdc && \
+		cp $(PME_SLICE_BASE)/6_final.sdc $(PME_SLICE_ECO)/6_1_fill.sdc && \
+		cp $(PME_SLICE_BASE)/6_final.spef $(PME_SLICE_ECO)/6_0_eco.spef && \
+		$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			FLOW_VARIANT=eco NUM_CORES=$(PME_SLICE_ROUTE_CORES) DONT_USE_CELLS="$(PME_SLICE_DONT_USE)" && \
+		$(PME_SLICE_ORFS) do-6_report do-gds FLOW_VARIANT=eco DONT_USE_CELLS="$(PME_SLICE_DONT_USE)")
+
 # timing views
 # one openroad session for each corner, because a view written with several corners loaded takes
 # the slow clock-to-output at the fast corner too
-pme_slice-abstract: pme_slice-final
+pme_slice-abstract: pme_slice-eco
 	$(call pme_slice_stage,abstract,$(PME_SLICE_ABSTRACT_INPUTS),\
 		$(foreach corner,ss tt ff,$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) PME_TIMING_VIEW=1 &&) true)
+			RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) PME_TIMING_VIEW=1 FLOW_VARIANT=eco &&) true)
 
 # estimated views from the placed slice, committed in views/ so that CI can synthesize the top
 # without routing the slice
@@ -134,3 +154,9 @@ pme_slice-picture: pme_slice-place
 	$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/picture.tcl RUN_LOG_NAME_STEM=picture
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PME_SLICE_RESULTS)/3_place.def \
 		PICTURE_PNG=$(PME_SLICE_WORK)/pme_slice_placed.png klayout -zz -r $(PME_ROOT)/flow/pme_slice/picture.py
+
+# the floorplan check on the final slice, without rebuilding anything
+.PHONY: pme_slice-check-final
+pme_slice-check-final:
+	CHECK_ODB=$(PME_SLICE_ECO)/6_final.odb $(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/scripts/check_slice_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_slice_final

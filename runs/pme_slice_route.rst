@@ -242,17 +242,70 @@ route of run 10 left three vertical overflows at the east channel's mouth
 instead of 10% (``flow/pme_slice/grt_pre.tcl``, as the router's GRT-0704
 suggested). The second global route had no overflow.
 
+Run 10 routed in detail in 49 minutes on eight threads with a peak of 15 GB.
+With the SRAM pins on track, the first pass left 13,489 violations, against
+17,835 in run 9, most of them on M2 (the M4 shorts fell from 1,140 to 143), and
+the router converged to none by its 32nd pass::
+
+    [INFO DRT-0199]   Number of violations = 13489.
+    [INFO DRT-0199]   Number of violations = 2254.
+    [INFO DRT-0199]   Number of violations = 344.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The whole sign-off run of the routed slice (``signoff run
+signoff/pme_slice.toml``) passed 23 checks, DRC and LVS among them, and failed
+on setup, hold, slew, static IR drop and the RTL comparison::
+
+    fail setup/func/SS: -0.034741 ns (at least 0), u_buffer/u_compressor/exponent[2]$_SDFFCE_PP0P_/QN to u_buffer/u_compressor/word_data[20]$_DFFE_PP_/D; 25 of 7790 endpoints miss
+    fail hold/func/FF: -0.000722 ns (at least 0), cap_data[17] to cap_data_q[17]$_DFF_P_/D; 1 of 7790 endpoints miss
+    fail slew/func/SS: 176 pins over; worst u_buffer/u_compressor/_3138_/B2 0.5332 ns (at most 0.32)
+    fail drop/VDD: 1.0431 % (at most 1), 7.3 mV at clkbuf_2_0_0_clk_regs (100.602, 40.77)
+    fail registers: 48 of 3641 registers' next states differ from the RTL: u_correlator.u_power.holding[1][0], ...
+
+The worst setup path has a 157 ps wire in the compressor, where the routed net
+ran longer than its global route. The RTL comparison failed because synthesis
+made a memory of the power unit's unpacked ``holding`` array and regrouped its
+192 flops as ``holding[0][0..95]`` and ``holding[1][0..95]``. The array is now
+packed (commit e0f8100), and the slice is being rebuilt from that RTL.
+
+A scripted ECO on the routed database (``make pme_slice-eco``,
+``flow/pme_slice/eco.tcl``) then closed most of the timing. ``repair_timing``
+could not serve there: it needs global routes, which a routed database read
+from disk lacks (RSZ-0074), and with only threshold-voltage swaps allowed it
+crashed. The ECO therefore swaps threshold voltages itself, which keeps every
+footprint, so no cell moves and no wire changes: 95 cells went to a faster
+threshold voltage for setup while hold kept 5 ps, and 2 cells to a slower one
+for hold. Timed by sign-off on the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10 routed
+     - run 10 after the ECO
+   * - setup WNS at SS
+     - -34.7 ps (25 endpoints)
+     - -5.3 ps (1 endpoint)
+   * - hold WNS at FF
+     - -0.7 ps (1 endpoint)
+     - met
+   * - pins over the slew limit at SS
+     - 176
+     - 176
+   * - SLVT cells
+     - 677 (1.7%)
+     - 694 (1.8%)
+
+For the slew misses the repair at global route now keeps 20% in hand
+(``flow/pme_slice/grt_pre.tcl``); that takes effect in the rebuild. The IR
+drop is fed at the 231 landings of the top's M6 straps, which stand 17.28 um
+apart; halving that pitch at the top is the next step.
+
 Open items
 ----------
 
-* The clock tree is built and judged against M5 wire estimates, and the routed
-  branches around the SRAM row come out up to 150 ps slower. A tree that is
-  judged at global route, or a floorplan whose channels let the branches run
-  straight, is needed before routing again.
-* Run 9's netlist had an instance and a net of one name
-  (``sram_clock_branch_0``), which Yosys refuses in sign-off's netlist checks.
-  The tap net is now ``sram_clock_tap_N``. Applied again to run 9's
-  database, the change gives a netlist that Yosys reads, but no run has used it.
-* Repair at global route crashed once with GRT-0183.
-* Detailed routing needs less than 10 GB before the slice can be finished.
-
+* Setup misses by 5.3 ps on one endpoint after the ECO, 176 pins break the
+  slew limit at SS, and the static drop is 1.04% against 1%.
+* The rebuild from the frozen RTL (run 11) has not been judged in this record.
+* The chosen leaf of the SRAM branch and the 7% reserve on the vertical layers
+  rest on run 10 alone.

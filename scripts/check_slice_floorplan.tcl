@@ -210,18 +210,36 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} {
-        dict incr above [$layer getName]
+}
+
+# signal wires, read from a DEF of the routed slice because the wire objects of the database
+# offer no shape list here
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set def [file tempfile def_path .def]
+  close $def
+  write_def $def_path
+  set def [open $def_path]
+  set in_nets 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets} {
+      foreach layer [regexp -all -inline {\m(M[6-9]|Pad)\M} $line] {
+        dict incr above $layer
       }
     }
   }
+  close $def
+  file delete $def_path
 }
 report layers [expr {$::env(MAX_ROUTING_LAYER) eq "M5" && [dict size $above] == 0}] \
   "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), shapes above M5: [dict size $above] $above"

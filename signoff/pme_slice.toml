@@ -3,8 +3,8 @@ design = "designs/pme_slice.json"
 
 [files]
 synth = "build/pme_slice/results/asap7/pme_slice/base/1_2_yosys.v"
-odb = "build/pme_slice/results/asap7/pme_slice/base/6_final.odb"
-gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
+odb = "build/pme_slice/results/asap7/pme_slice/eco/6_final.odb"
+gds = "build/pme_slice/results/asap7/pme_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ patience = 4
 
 # the slice's views: its routed build by default, the committed views/ in CI (-D slice_views=views)
 [vars]
-slice_views = "build/pme_slice/results/asap7/pme_slice/base"
+slice_views = "build/pme_slice/results/asap7/pme_slice/eco"
 
 [files]
 synth = "build/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
@@ -25,7 +25,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "pme_slice"
 lef = "$slice_views/pme_slice.lef"
-gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
+gds = "build/pme_slice/results/asap7/pme_slice/eco/6_final.gds"
 lib = { slow = "$slice_views/pme_slice_ss.lib", typical = "$slice_views/pme_slice_tt.lib", fast = "$slice_views/pme_slice_ff.lib" }
 
 # drivers and loads of the top ports: the neighbour abuts, so a mid-size driver and a pin plus about 30 um of wire

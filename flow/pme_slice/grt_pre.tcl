@@ -8,3 +8,8 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.07
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.07
+
+# slew headroom
+# the routed wires round the sram row came out slower than their global routes, and in run 10
+# 176 pins at SS ended above the 320 ps slew limit, so the repair at global route keeps 20% in hand
+set ::env(SLEW_MARGIN) 20

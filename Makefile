@@ -72,3 +72,35 @@ BUS_PLAN_ODB ?= build/pme_top/results/asap7/pme_top/base/6_final.odb
 bus-plan:
 	BUS_PLAN_ODB=$(BUS_PLAN_ODB) BUS_PLAN_COMMAND="make bus-plan" \
 	  openroad -exit -no_init scripts/bus_plan.tcl
+
+# whole-design checks on the final databases
+PME_SLICE_FINAL_ODB = build/pme_slice/results/asap7/pme_slice/eco/6_final.odb
+PME_TOP_FINAL_ODB = build/pme_top/results/asap7/pme_top/base/6_final.odb
+
+.PHONY: check-targets signoff
+check-targets: pme_slice-check-final pme_top-check-final
+	SLICE_ODB=$(PME_SLICE_FINAL_ODB) TOP_ODB=$(PME_TOP_FINAL_ODB) openroad -exit -no_init scripts/check_design_slvt.tcl
+
+# sign-off of both levels from a clean checkout: every level is built to GDS, then the command and
+# the project's own checks run one after another, and the target fails at the end if any of them did
+SIGNOFF_STEPS = \
+  "signoff run signoff/pme_slice.toml -j 4" \
+  "signoff run signoff/pme_top.toml -j 4" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory bus-plan" \
+  "$(MAKE) --no-print-directory check-targets" \
+  "scripts/scan_shift.sh build/pme_slice/results/asap7/pme_slice/eco/6_final.v" \
+  "scripts/scan_shift.sh build/pme_top/results/asap7/pme_top/base/6_final.v build/pme_slice/results/asap7/pme_slice/eco/6_final.v" \
+  "scripts/latency.sh" \
+  "scripts/fourstate.sh"
+
+signoff:
+	$(MAKE) --no-print-directory pme_slice-abstract
+	$(MAKE) --no-print-directory pme_top-final
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "make signoff: failed:$$failed\n"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -5,7 +5,7 @@ PME_TOP_RESULTS = $(PME_TOP_WORK)/results/asap7/pme_top/base
 PME_TOP_CONFIG = $(CURDIR)/flow/pme_top/config.mk
 
 # slice abstract
-PME_TOP_SLICE_DIR ?= $(CURDIR)/build/pme_slice/results/asap7/pme_slice/base
+PME_TOP_SLICE_DIR ?= $(CURDIR)/build/pme_slice/results/asap7/pme_slice/eco
 PME_TOP_SLICE_TARGET ?= pme_slice-abstract
 PME_TOP_SLICE_VIEWS = $(PME_TOP_SLICE_DIR)/pme_slice.lef $(PME_TOP_SLICE_DIR)/pme_slice_ss.lib $(PME_TOP_SLICE_DIR)/pme_slice_ff.lib
 
@@ -85,7 +85,7 @@ pme_top-route: pme_top-grt
 	$(call pme_top_stage,route,$(PME_TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PME_TOP_ROUTE_SETTINGS))
 
 pme_top-final: pme_top-route
-	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds,$(PME_TOP_FINAL_SETTINGS))
+	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds SLICE_GDS=$(PME_TOP_SLICE_DIR)/6_final.gds,$(PME_TOP_FINAL_SETTINGS))
 
 PME_TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -99,3 +99,9 @@ pme_top-picture: pme_top-place
 
 pme_top-check: pme_top-place
 	$(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan
+
+# the floorplan check on the final top, without rebuilding anything
+.PHONY: pme_top-check-final
+pme_top-check-final:
+	CHECK_ODB=$(PME_TOP_RESULTS)/6_final.odb $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_final

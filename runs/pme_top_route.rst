@@ -1,0 +1,115 @@
+pme_top placement, clock trees and routing
+==========================================
+
+These runs took the top from run 5's floorplan (808.2 x 254.6 um, west strip
+40 um, east strip 22 um, channels 12 um) towards GDS. Runs 6 and 7 stood on
+estimated slice views, run 8 on the views of the routed slice of run 10.
+
+Fences for every unit
+---------------------
+
+Run 5 left the window, channel, arbiter and register units unfenced, and the
+global placer spread them between the west strip and the stations. Run 6
+gives them one fence over the west strip and the egress a fence at the mouth
+of the middle channel (``flow/pme_top/fences.tcl``). Setup before legalization
+went from -620.8 ps to +53.0 ps::
+
+    east[0].u_combiner/job_windows[15]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  963.1  910.1   53.0 (MET)
+
+Hard placement blockages over the slices were tried first and taken out: the
+global placer counted them as fixed cells inside every fence, so that each
+fence's target density fell below zero and the placer diverged::
+
+    [WARNING GPL-0302] Target density 0.7000 is too low for the available free area.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Legalization then failed on 275 cells (DPL-0036): port, repair and clock
+buffers, which are created after the fences and belong to none, and which the
+legalizer keeps out of every fence. The fences serve the global placer only,
+so they are now removed before detailed placement
+(``flow/pme_top/detail_place_pre.tcl``). Run 6 then legalized every cell in
+140 s, with a largest move of 84.6 um, and setup fell to -128.7 ps on a path
+from the arbiter to combiner 1 across the whole die::
+
+    u_arbiter/job_window_valid[1]$_SDFF_PP0_ -> east[1].u_combiner/job_windows[1]$_DFFE_PP_
+    six BUFx6f repeaters over 700 um, 760 ps of wire and buffers
+
+The top's own flops are stitched into two chains, one for each clock
+(``flow/pme_top/scan_chains.tcl``): 5,072 clk flops from ``scan_in[8]`` and
+2,738 aclk flops from ``scan_in[9]``.
+
+Clock trees
+-----------
+
+Run 6 built the trees on the slice views written from the placed slice, whose
+``clk`` pin carried the whole unbuffered clock net (1,656.6 fF). The slices'
+pins arrived at 5.8 ns, and the tree builder padded the registers to 10.4 ns
+with 3,083 delay buffers. The views are now written from a slice with its tree
+(9.7 fF at the pin), and the run was stopped.
+
+In run 7 the slice clock pins were still sinks of the tree builder, which hung
+their subtree on a register leaf 438 ps into the tree and balanced the
+registers against it, so the registers' mean arrival rose to 913 ps. The
+slice pins are now taken off the net before the tree is built, and
+``flow/pme_top/post_cts.tcl`` builds their tree afterwards: a root beside the
+``clk`` port ahead of the register trees, repeaters every 100 um along the
+channel, and an H with one tap for each column of two slices.
+
+The slices' port budgets count from their registers' mean clock arrival, which
+lies the slice's insertion delay (177.9 ps at SS, written with the views)
+behind the ``clk`` pin. The register trees reach the stations along the
+channel up to 140 ps apart, so each slice gets its own delay chain behind its
+tap until its registers match its own station. In run 8::
+
+    slice clock pins at 430.9 ps, slice insertion 177.9 ps, stations from 585.4 ps, top registers at 658.6 ps
+    clk: 1 delay stages, mean arrival 610.8 ps against 608.8 ps
+    slice_clock_tap_697_out_u_slice_7: 5 delay stages, mean arrival 563.1 ps against 565.3 ps
+    slice_clock_tap_129_out_u_slice_0: 0 delay stages, mean arrival 426.6 ps against 436.2 ps
+    aclk: 6 delay stages, mean arrival 687.0 ps against 684.0 ps
+
+The register trees themselves are the open problem. After the tree stage of
+run 8 the setup skew of ``clk`` is 345 ps, between a combiner flop clocked at
+822.8 ps and the clock gate of its own unit at 486.1 ps, and the repair added
+10,053 hold buffers without meeting hold (1,040 endpoints left)::
+
+    cts final report_wns          wns max -513.01
+    cts final report_tns          tns max -43561.87
+    setup violation count 663
+    hold violation count 1040
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 6
+     - run 8
+   * - setup WNS before legalization
+     - -620.8 ps
+     - +53.0 ps
+     -
+   * - setup WNS after legalization
+     - -1,093.5 ps (4 cells not legal)
+     - -128.7 ps (legal)
+     -
+   * - setup WNS after the tree stage
+     -
+     -
+     - -513.0 ps
+   * - hold buffers in the tree stage
+     -
+     -
+     - 10,053
+   * - clk setup skew after the tree stage
+     -
+     -
+     - 344.8 ps
+
+Open items
+----------
+
+* The register trees of the top need their own structure (a trunk along the
+  middle channel and balanced branches into the strips), and the gated
+  subtrees need balancing against the free ones.
+* The arbiter's job-window and pass-finished signals cross the die in one
+  cycle and miss setup after legalization.

@@ -343,6 +343,10 @@ or ``SCAN FAIL``, and it must fail on the netlists made by
 with its scan enable tied low) and ``tests/cases/scan_slice_order.sh`` (two
 scan inputs of the first slice exchanged in a top netlist).
 
+A run stops at the tenth shift mismatch. A slice takes about two minutes. The
+top, with its longest chain of 5,072 flip-flops, needs 10,210 cycles at
+about one second each under Icarus, so the script allows it four hours.
+
 Not covered
 -----------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Usage: scan_chains.py NETLIST TOP OUT_DIR (writes chains.txt and scan_shift_tb.sv)"""
+"""Usage: scan_chains.py NETLIST TOP OUT_DIR [BLOCK_NETLIST BLOCK]
+(writes chains.txt, netlist.v and scan_shift_tb.sv)"""
 
 import random
 import re
@@ -7,148 +8,240 @@ import sys
 from pathlib import Path
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+CLOCKS = ("clk", "aclk")
 SHIFT_CYCLES_EXTRA = 64
 SEED = 7
 
 
-def read_netlist(path, top):
-    text = Path(path).read_text()
-    text = re.sub(r"//[^\n]*", "", text)
-    match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
-    if not match:
-        sys.exit(f"scan_chains: module {top} not found in {path}")
-    body = match.group(1)
+class Module:
+    def __init__(self, path, name, blocks=()):
+        self.name = name
+        self.text = Path(path).read_text()
+        text = re.sub(r"//[^\n]*", "", self.text)
+        match = re.search(r"\bmodule\s+" + re.escape(name) + r"\b(.*?)\bendmodule\b", text, re.S)
+        if not match:
+            sys.exit(f"scan_chains: module {name} not found in {path}")
+        body = match.group(1)
 
-    ports = []
-    for direction, width, names in re.findall(
-        r"\b(input|output)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", body
-    ):
-        msb = int(re.match(r"\[\s*(\d+)", width).group(1)) if width else None
-        for name in names.split(","):
-            ports.append((direction, name.strip(), msb))
+        self.ports = []
+        for direction, width, names in re.findall(
+            r"\b(input|output)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", body
+        ):
+            msb = int(re.match(r"\[\s*(\d+)", width).group(1)) if width else None
+            for port in names.split(","):
+                self.ports.append((direction, port.strip(), msb))
 
-    drivers = {}
-    flops = {}
-    token = r"(\\\S+|[A-Za-z_][\w$]*)"
-    pin = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()\s]*?)\s*\)")
-    for statement in body.split(";"):
-        statement = statement.strip()
-        if statement.startswith("assign"):
-            target, source = [side.strip() for side in statement[len("assign"):].split("=", 1)]
-            drivers[target] = ("assign", "", {"A": source})
-            continue
-        head = re.match(token + r"\s+" + token + r"\s*\(", statement)
-        if not head or head.group(1) in ("input", "output", "wire", "module"):
-            continue
-        master, instance = head.group(1), head.group(2)
-        connections = {name: net.strip() for name, net in pin.findall(statement)}
-        for name, net in connections.items():
-            if name in OUTPUT_PINS and net:
-                drivers[net] = (master, instance, connections)
-        if master.startswith("SDFH"):
-            flops[instance] = connections
-    return ports, drivers, flops
+        self.drivers = {}
+        self.flops = {}
+        self.instances = {}
+        token = r"(\\\S+|[A-Za-z_][\w$]*)"
+        pin = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*?)\s*\)")
+        blocks = {block.name: block for block in blocks}
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if statement.startswith("assign"):
+                target, source = [side.strip() for side in statement[len("assign"):].split("=", 1)]
+                self.drivers[target] = ("assign", "", {"A": source})
+                continue
+            head = re.match(token + r"\s+" + token + r"\s*\(", statement)
+            if not head or head.group(1) in ("input", "output", "wire", "module"):
+                continue
+            master, instance = head.group(1), head.group(2)
+            connections = {name: net.strip() for name, net in pin.findall(statement)}
+            if master in blocks:
+                self.add_instance(blocks[master], instance, connections)
+                continue
+            for name, net in connections.items():
+                if name in OUTPUT_PINS and net:
+                    self.drivers[net] = (master, instance, connections)
+            if master.startswith("SDFH"):
+                self.flops[instance] = connections
+
+    def add_instance(self, block, instance, connections):
+        if not re.fullmatch(r"[A-Za-z_]\w*", instance):
+            sys.exit(f"scan_chains: the bench can't reach into {instance}, whose name is escaped")
+        bits = {}
+        for direction, port, msb in block.ports:
+            net = connections.get(port, "")
+            if msb is None:
+                bits[port] = net
+                continue
+            if net.startswith("{"):
+                items = [item.strip() for item in net.strip("{}").split(",")]
+            else:
+                items = [f"{net}[{index}]" for index in range(msb, -1, -1)] if net else [""] * (msb + 1)
+            if len(items) != msb + 1:
+                sys.exit(f"scan_chains: {instance} connects {len(items)} nets to {port}[{msb}:0]")
+            for index, item in enumerate(items):
+                bits[f"{port}[{msb - index}]"] = item
+        for direction, port, msb in block.ports:
+            if direction != "output":
+                continue
+            for name in ([port] if msb is None else [f"{port}[{index}]" for index in range(msb + 1)]):
+                if bits[name]:
+                    self.drivers[bits[name]] = (block.name, instance, bits, name)
+        self.instances[instance] = (block, bits)
+
+    def chain_count(self):
+        scan_ins = [port for port in self.ports if port[1] == "scan_in"]
+        if not scan_ins or scan_ins[0][2] is None:
+            sys.exit(f"scan_chains: {self.name} has no scan_in bus")
+        return scan_ins[0][2] + 1
+
+    def trace(self, chain):
+        # flops from scan_out back to scan_in, each with the inversions between its QN and the
+        # next flop or scan_out, and the inversions between scan_in and the first flop
+        start = f"scan_in[{chain}]"
+        net = f"scan_out[{chain}]"
+        links = []
+        inversions = 0
+        steps = 0
+        while net != start:
+            steps += 1
+            if steps > 1000000:
+                sys.exit(f"scan_chains: {self.name} chain {chain} loops")
+            if net not in self.drivers:
+                sys.exit(f"scan_chains: {self.name} chain {chain} breaks at net {net}, which nothing drives")
+            master, instance, connections = self.drivers[net][:3]
+            if instance in self.instances:
+                pin = self.drivers[net][3]
+                inner = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+                if not inner:
+                    sys.exit(f"scan_chains: {self.name} chain {chain} breaks at {instance}, pin {pin}")
+                block_links, block_inversions = self.instances[instance][0].chains[int(inner.group(1))]
+                if block_links:
+                    _, name, after = block_links[0]
+                    links.append((instance, name, after + inversions))
+                    links += [(instance, name, after) for _, name, after in block_links[1:]]
+                    inversions = block_inversions
+                else:
+                    inversions += block_inversions
+                net = connections[f"scan_in[{inner.group(1)}]"]
+            elif master == "assign" or re.match(r"(BUF|HB)", master):
+                net = connections["A"]
+            elif master.startswith("INV"):
+                inversions += 1
+                net = connections["A"]
+            elif master.startswith("SDFH"):
+                links.append(("", instance, inversions))
+                inversions = 0
+                net = connections["SI"]
+            else:
+                sys.exit(f"scan_chains: {self.name} chain {chain} breaks at {instance} ({master}), "
+                         f"which drives {net}")
+        return links, inversions
+
+    def trace_all(self):
+        self.chains = [self.trace(chain) for chain in range(self.chain_count())]
+
+        listed = [(scope, name) for links, _ in self.chains for scope, name, _ in links]
+        if len(set(listed)) != len(listed):
+            sys.exit(f"scan_chains: a flop of {self.name} stands in two chains")
+        expected = {("", name) for name in self.flops}
+        for instance, (block, _) in self.instances.items():
+            expected |= {(instance, name) for name in block.flops}
+        missing = sorted(expected - set(listed))
+        if missing:
+            sys.exit(f"scan_chains: {len(missing)} scan flops of {self.name} are in no chain, "
+                     f"{' '.join(missing[0]).strip()} first")
+
+        # own flops in chain order, for the probe
+        self.probe = {}
+        for links, _ in self.chains:
+            for scope, name, _ in reversed(links):
+                if not scope:
+                    self.probe[name] = len(self.probe)
+
+    def probed_text(self):
+        # Icarus can't reach into escaped instance names, so the D nets are brought out of the
+        # module as one plain wire, in chain order
+        if not self.probe:
+            return self.text
+        nets = [self.flops[name]["D"] for name in self.probe]
+        lines = [f"  wire [{len(nets) - 1}:0] scan_probe;"]
+        lines += [f"  assign scan_probe[{index}] = {net}{' ' if net.startswith(chr(92)) else ''};"
+                  for index, net in enumerate(nets)]
+        start = re.search(r"\bmodule\s+" + re.escape(self.name) + r"\b", self.text).start()
+        end = self.text.index("endmodule", start)
+        return self.text[:end] + "\n".join(lines) + "\n" + self.text[end:]
 
 
-def trace(drivers, chain):
-    start = f"scan_in[{chain}]"
-    net = f"scan_out[{chain}]"
-    links = []
-    inversions = 0
-    steps = 0
-    while net != start:
-        steps += 1
-        if steps > 1000000:
-            sys.exit(f"scan_chains: chain {chain} loops")
-        if net not in drivers:
-            sys.exit(f"scan_chains: chain {chain} breaks at net {net}, which nothing drives")
-        master, instance, connections = drivers[net]
-        if master == "assign" or re.match(r"(BUF|HB)", master):
-            net = connections["A"]
-        elif master.startswith("INV"):
-            inversions += 1
-            net = connections["A"]
-        elif master.startswith("SDFH"):
-            links.append((instance, inversions))
-            inversions = 0
-            net = connections["SI"]
+def chain_bits(top, links):
+    # (probe path, index) of every flop from scan_in on, and the inversions from its stored bit
+    # to scan_out, the flops' own QN included
+    bits = []
+    for scope, name, _ in reversed(links):
+        if scope:
+            bits.append((f"dut.{scope}.scan_probe", top.instances[scope][0].probe[name]))
         else:
-            sys.exit(f"scan_chains: chain {chain} breaks at {instance} ({master}), which drives {net}")
-    links.reverse()
-    # each flop from scan_in on, with the inversions between its QN and the next flop or scan_out
-    names = [name for name, _ in links]
-    after = [count for _, count in links]
-    return names, after, inversions
+            bits.append(("dut.scan_probe", top.probe[name]))
+    parity = [0] * len(links)
+    running = 0
+    for index, (_, _, after) in enumerate(links):
+        running = (running + 1 + after) % 2
+        parity[len(links) - 1 - index] = running
+    return bits, parity
 
 
-def write_probed(netlist, top, path, chains, flops):
-    # Icarus can't reach into escaped instance names, so the D nets are brought out of the
-    # netlist's top module as one plain wire, in chain order
-    nets = [flops[name]["D"] for names, _, _ in chains for name in names]
-    probe = [f"  wire [{len(nets) - 1}:0] scan_probe;"]
-    probe += [f"  assign scan_probe[{index}] = {net}{' ' if net.startswith(chr(92)) else ''};"
-              for index, net in enumerate(nets)]
-    text = Path(netlist).read_text()
-    start = re.search(r"\bmodule\s+" + re.escape(top) + r"\b", text).start()
-    end = text.index("endmodule", start)
-    Path(path).write_text(text[:end] + "\n".join(probe) + "\n" + text[end:])
+def concatenation(bits):
+    # msb first, in ranges of one probe
+    ranges = []
+    for path, index in reversed(bits):
+        if ranges and ranges[-1][0] == path and ranges[-1][2] - 1 == index:
+            ranges[-1][2] = index
+        else:
+            ranges.append([path, index, index])
+    return "{" + ", ".join(f"{path}[{high}:{low}]" for path, high, low in ranges) + "}"
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 6):
         sys.exit(__doc__)
-    netlist, top, out_dir = sys.argv[1:]
+    netlist, name, out_dir = sys.argv[1:4]
     out = Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
-    ports, drivers, flops = read_netlist(netlist, top)
 
-    scan_ins = [p for p in ports if p[1] == "scan_in"]
-    if not scan_ins or scan_ins[0][2] is None:
-        sys.exit("scan_chains: no scan_in bus")
-    chain_count = scan_ins[0][2] + 1
+    blocks = []
+    if len(sys.argv) == 6:
+        block = Module(sys.argv[4], sys.argv[5])
+        block.trace_all()
+        blocks.append(block)
+    top = Module(netlist, name, blocks)
+    top.trace_all()
 
     chains = []
-    for chain in range(chain_count):
-        names, after, input_inversions = trace(drivers, chain)
-        if not names:
-            sys.exit(f"scan_chains: chain {chain} holds no flop")
-        # parity[i]: inversions from flop i's stored bit to scan_out, the flops' own QN included
-        parity = [0] * len(names)
-        running = 0
-        for index in range(len(names) - 1, -1, -1):
-            running = (running + 1 + after[index]) % 2
-            parity[index] = running
-        through = (input_inversions + parity[0]) % 2
-        chains.append((names, parity, through))
-
-    listed = [name for names, _, _ in chains for name in names]
-    if len(set(listed)) != len(listed):
-        sys.exit("scan_chains: a flop stands in two chains")
-    missing = sorted(set(flops) - set(listed))
-    if missing:
-        sys.exit(f"scan_chains: {len(missing)} scan flops are in no chain, {missing[0]} first")
-
     with open(out / "chains.txt", "w") as report:
-        for chain, (names, parity, through) in enumerate(chains):
-            report.write(f"chain {chain}: {len(names)} flops, {'inverting' if through else 'not inverting'}\n")
-            print(f"chain {chain}: {len(names)} flops from scan_in[{chain}] to scan_out[{chain}], "
-                  f"{'inverting' if through else 'not inverting'}")
-        for chain, (names, _, _) in enumerate(chains):
-            for index, name in enumerate(names):
-                report.write(f"{chain} {index} {name}\n")
+        for chain, (links, input_inversions) in enumerate(top.chains):
+            if not links:
+                sys.exit(f"scan_chains: chain {chain} holds no flop")
+            bits, parity = chain_bits(top, links)
+            through = (input_inversions + parity[0]) % 2
+            chains.append((bits, parity, through))
+            slices = sorted({scope for scope, _, _ in links if scope})
+            summary = (f"chain {chain}: {len(links)} flops from scan_in[{chain}] to scan_out[{chain}]"
+                       f"{' through ' + ' '.join(slices) if slices else ''}, "
+                       f"{'inverting' if through else 'not inverting'}")
+            report.write(summary + "\n")
+            print(summary)
+        for chain, (links, _) in enumerate(top.chains):
+            for index, (scope, flop, _) in enumerate(reversed(links)):
+                report.write(f"{chain} {index} {scope + '/' if scope else ''}{flop}\n")
 
-    write_bench(out / "scan_shift_tb.sv", top, ports, chains)
-    write_probed(netlist, top, out / "netlist.v", chains, flops)
+    Path(out / "netlist.v").write_text(
+        "\n".join([top.probed_text()] + [block.probed_text() for block in blocks]))
+    write_bench(out / "scan_shift_tb.sv", name, top.ports, chains)
 
 
 def write_bench(path, top, ports, chains):
     count = len(chains)
-    longest = max(len(names) for names, _, _ in chains)
+    longest = max(len(bits) for bits, _, _ in chains)
+    total = sum(len(bits) for bits, _, _ in chains)
     rng = random.Random(SEED)
-    free = ("clk", "scan_en", "test_mode", "scan_in")
+    free = CLOCKS + ("scan_en", "test_mode", "scan_in")
 
     declarations = []
-    connections = [".clk(clk)", ".scan_en(scan_en)", ".test_mode(test_mode)", ".scan_in(scan_in)"]
+    connections = [".scan_en(scan_en)", ".test_mode(test_mode)", ".scan_in(scan_in)"]
+    connections += [f".{clock}(clk)" for _, clock, _ in ports if clock in CLOCKS]
     held = []
     for direction, name, msb in ports:
         if name in free:
@@ -157,18 +250,16 @@ def write_bench(path, top, ports, chains):
         declarations.append(f"  {'logic' if direction == 'input' else 'wire'} {width}{name};")
         connections.append(f".{name}({name})")
         if direction == "input":
-            bits = msb + 1 if msb is not None else 1
-            held.append(f"    {name} = {bits}'h{rng.getrandbits(bits):x};")
+            size = msb + 1 if msb is not None else 1
+            held.append(f"    {name} = {size}'h{rng.getrandbits(size):x};")
 
     captures = []
-    offset = 0
-    for chain, (names, parity, _) in enumerate(chains):
-        length = len(names)
-        bits = "".join(str(p) for p in reversed(parity))
-        captures.append(f"  wire [{length - 1}:0] capture_{chain} = dut.scan_probe[{offset + length - 1}:{offset}];")
+    for chain, (bits, parity, _) in enumerate(chains):
+        length = len(bits)
+        pattern = "".join(str(p) for p in reversed(parity))
+        captures.append(f"  wire [{length - 1}:0] capture_{chain} = {concatenation(bits)};")
         captures.append(f"  logic [{length - 1}:0] expected_{chain};")
-        captures.append(f"  localparam logic [{length - 1}:0] PARITY_{chain} = {length}'b{bits};")
-        offset += length
+        captures.append(f"  localparam logic [{length - 1}:0] PARITY_{chain} = {length}'b{pattern};")
 
     expect = "\n".join(f"    expected_{chain} = capture_{chain} ^ PARITY_{chain};" for chain in range(count))
     check = "\n".join(
@@ -176,12 +267,12 @@ def write_bench(path, top, ports, chains):
         f"expected_{chain}[length_of({chain}) - 1 - cycle], scan_out[{chain}]);"
         for chain in range(count)
     )
-    lengths = "\n".join(f"      {chain}: return {len(names)};" for chain, (names, _, _) in enumerate(chains))
+    lengths = "\n".join(f"      {chain}: return {len(bits)};" for chain, (bits, _, _) in enumerate(chains))
     through = "".join(str(t) for _, _, t in reversed(chains))
 
     Path(path).write_text(BENCH.format(
-        top=top, count=count, longest=longest, extra=SHIFT_CYCLES_EXTRA, lengths=lengths,
-        through=through, declarations="\n".join(declarations),
+        top=top, count=count, longest=longest, total=total, extra=SHIFT_CYCLES_EXTRA,
+        lengths=lengths, through=through, declarations="\n".join(declarations),
         connections=",\n    ".join(connections), held="\n".join(held),
         captures="\n".join(captures), expect=expect, check=check,
     ))
@@ -194,6 +285,7 @@ module scan_shift_tb;
   localparam int PERIOD = 5;
   localparam int CHAINS = {count};
   localparam int LONGEST = {longest};
+  localparam int TOTAL = {total};
   localparam int EXTRA = {extra};
   localparam logic [CHAINS-1:0] THROUGH = {count}'b{through};
 
@@ -224,7 +316,6 @@ module scan_shift_tb;
   // D pin of every flop in chain order, and the inversions from it to scan_out
 {captures}
   logic [CHAINS-1:0] sent [LONGEST + EXTRA];
-  logic [CHAINS-1:0] seen [2 * LONGEST + EXTRA];
   int errors = 0;
   int compared = 0;
   int unknown = 0;
@@ -243,35 +334,35 @@ module scan_shift_tb;
 
   initial begin
     int shift_errors;
+    int shifted;
 
-    // shift
+    // shift, which also loads the chains for the capture
+    // A bit comes out of a chain as many cycles after it went in as the chain has flops. The
+    // last bits sent into each chain are captured over, so only the earlier ones are compared.
+    shift_errors = 0;
+    shifted = 0;
     for (int cycle = 0; cycle < LONGEST + EXTRA; cycle++) begin
       @(negedge clk);
-      seen[cycle] = scan_out;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= length_of(chain)) begin
+          shifted++;
+          if (scan_out[chain] !== (sent[cycle - length_of(chain)][chain] ^ THROUGH[chain])) begin
+            if (shift_errors < 10) $display("shift mismatch: chain %0d bit %0d expected %b seen %b", chain, cycle - length_of(chain), sent[cycle - length_of(chain)][chain] ^ THROUGH[chain], scan_out[chain]);
+            shift_errors++;
+          end
+        end
+      end
+      if (shift_errors >= 10) begin
+        $display("SCAN FAIL: shift mismatches by cycle %0d", cycle);
+        $finish;
+      end
       sent[cycle] = $urandom;
       scan_in = sent[cycle];
     end
-    for (int cycle = LONGEST + EXTRA; cycle < 2 * LONGEST + EXTRA; cycle++) begin
-      @(negedge clk);
-      seen[cycle] = scan_out;
-    end
-    shift_errors = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int cycle = 0; cycle < LONGEST + EXTRA; cycle++) begin
-        if (seen[cycle + length_of(chain)][chain] !== (sent[cycle][chain] ^ THROUGH[chain])) begin
-          if (shift_errors < 10) $display("shift mismatch: chain %0d bit %0d sent %b seen %b", chain, cycle, sent[cycle][chain], seen[cycle + length_of(chain)][chain]);
-          shift_errors++;
-        end
-      end
-    end
-    $display("shift: %0d bits through each of %0d chains, %0d mismatches", LONGEST + EXTRA, CHAINS, shift_errors);
+    $display("shift: %0d bits compared over %0d chains, %0d mismatches", shifted, CHAINS, shift_errors);
     errors += shift_errors;
 
-    // shift in, capture, shift out
-    for (int cycle = 0; cycle < LONGEST; cycle++) begin
-      @(negedge clk);
-      scan_in = $urandom;
-    end
+    // capture, shift out
     @(negedge clk);
     scan_en = 0;
     #0.1;
@@ -283,7 +374,7 @@ module scan_shift_tb;
       @(negedge clk);
     end
     $display("capture: %0d bits compared, %0d unknown before the capture", compared, unknown);
-    if (compared < LONGEST * CHAINS / 2) begin
+    if (compared < TOTAL / 2) begin
       $display("capture: too few known bits to judge");
       errors++;
     end
@@ -293,7 +384,7 @@ module scan_shift_tb;
   end
 
   initial begin
-    #(PERIOD * (4 * LONGEST + 1000));
+    #(PERIOD * (2 * LONGEST + EXTRA + 1000));
     $display("SCAN FAIL: watchdog");
     $finish;
   end

@@ -1,16 +1,28 @@
 #!/bin/bash
-# usage: scripts/scan_shift.sh [NETLIST]   (default: the routed slice netlist)
+# usage: scripts/scan_shift.sh [NETLIST [SLICE_NETLIST]]
+# one netlist is a slice (default: the routed slice), two are a top and the slice that it links
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-$root/build/pme_slice/results/asap7/pme_slice/base/6_final.v}
-work=${SCAN_SHIFT_WORK:-$root/build/pme_slice/scan_shift}
+slice=${2:-}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-
-if [ ! -s "$netlist" ]; then
-  echo "SCAN FAIL: no netlist at $netlist"
-  exit 1
+if [ -n "$slice" ]; then
+  design=pme_top
+  work=${SCAN_SHIFT_WORK:-$root/build/pme_top/scan_shift}
+  limit=${SCAN_SHIFT_LIMIT:-14400}
+else
+  design=pme_slice
+  work=${SCAN_SHIFT_WORK:-$root/build/pme_slice/scan_shift}
+  limit=${SCAN_SHIFT_LIMIT:-1200}
 fi
+
+for file in "$netlist" $slice; do
+  if [ ! -s "$file" ]; then
+    echo "SCAN FAIL: no netlist at $file"
+    exit 1
+  fi
+done
 rm -rf "$work"
 mkdir -p "$work/cells"
 
@@ -30,15 +42,21 @@ done
 models="$root/tests/unit/models/fakeram_256x128.sv $root/tests/unit/models/ICGx1_ASAP7_75t_R.sv"
 
 # chains and bench
-python3 "$root/scripts/scan_chains.py" "$netlist" pme_slice "$work"
+python3 "$root/scripts/scan_chains.py" "$netlist" $design "$work" ${slice:+"$slice" pme_slice} ||
+  { echo "SCAN FAIL: chains"; exit 1; }
 
 # physical cells
-grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' "$netlist" | sort -u |
+cat "$netlist" $slice | grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' | sort -u |
   awk '{ print "module " $1 "; endmodule" }' > "$work/cells/physical.v"
 
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   "$work/scan_shift_tb.sv" "$work/netlist.v" $models "$work"/cells/*.v \
   > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; echo "SCAN FAIL: compile"; exit 1; }
-timeout 1200 vvp -n "$work/scan_shift.vvp" > "$work/run.log" 2>&1 || true
+status=0
+timeout "$limit" vvp -n "$work/scan_shift.vvp" > "$work/run.log" 2>&1 || status=$?
 cat "$work/run.log"
+if [ "$status" -eq 124 ]; then
+  echo "SCAN FAIL: no result within $limit s"
+  exit 1
+fi
 grep -q "^SCAN PASS" "$work/run.log" && ! grep -q "SCAN FAIL" "$work/run.log"

@@ -4,4 +4,7 @@
 # usage: tests/cases/scan_stuck_enable.sh NETLIST OUT
 set -euo pipefail
 perl -0pe 's/(\bSDFHx\d_ASAP7_75t_\w+\s[^;]*?\.SE\()[^)]*\)/${1}1'"'"'b0)/' "$1" > "$2"
-cmp -s "$1" "$2" && { echo "no scan flop found in $1"; exit 1; }
+if cmp -s "$1" "$2"; then
+  echo "no scan flop found in $1"
+  exit 1
+fi

@@ -18,6 +18,9 @@ PME_TOP_VARS = DESIGN_CONFIG=$(PME_TOP_CONFIG) WORK_HOME=$(PME_TOP_WORK) NUM_COR
   SLICE_LIB_SS=$(PME_TOP_SLICE_DIR)/pme_slice_ss.lib \
   SLICE_LIB_FF=$(PME_TOP_SLICE_DIR)/pme_slice_ff.lib \
   $(PME_TOP_EXTRA_VARS)
+# detailed routing gets eight threads, at a fixed count so that it repeats
+PME_TOP_ROUTE_CORES = 8
+
 PME_TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(PME_TOP_VARS)
 
 PME_TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -27,7 +30,7 @@ PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre
   flow/pme_top/scan_chains.tcl flow/pme_top/detail_place_pre.tcl
 PME_TOP_CTS_INPUTS = $(PME_TOP_STAMPS)/place flow/pme_top/cts_pre.tcl flow/pme_top/post_cts.tcl \
   $(PME_TOP_SLICE_DIR)/pme_slice_ss.insertion
-PME_TOP_GRT_INPUTS = $(PME_TOP_STAMPS)/cts
+PME_TOP_GRT_INPUTS = $(PME_TOP_STAMPS)/cts flow/pme_top/grt_pre.tcl
 PME_TOP_ROUTE_INPUTS = $(PME_TOP_STAMPS)/grt
 PME_TOP_FINAL_INPUTS = $(PME_TOP_STAMPS)/route flow/pme_top/final_pre.tcl
 
@@ -82,7 +85,7 @@ pme_top-grt: pme_top-cts
 	$(call pme_top_stage,grt,$(PME_TOP_GRT_INPUTS),do-grt,$(PME_TOP_GRT_SETTINGS))
 
 pme_top-route: pme_top-grt
-	$(call pme_top_stage,route,$(PME_TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PME_TOP_ROUTE_SETTINGS))
+	$(call pme_top_stage,route,$(PME_TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(PME_TOP_ROUTE_CORES),$(PME_TOP_ROUTE_SETTINGS))
 
 pme_top-final: pme_top-route
 	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds SLICE_GDS=$(PME_TOP_SLICE_DIR)/6_final.gds,$(PME_TOP_FINAL_SETTINGS))

@@ -99,3 +99,30 @@ global-route overflow, where global routing ran.
      -
      -
      - 808.2 x 254.6 um
+   * - `pme_slice run 10 <pme_slice_route.rst>`_
+     - pme_slice
+     - GDS and whole sign-off run
+     - -34.7 routed, -5.3 after the ECO
+     - -234.6 routed, -5.3 after the ECO
+     - -0.7 routed, met after the ECO
+     - 0
+     - 0 after routing; sign-off DRC passed
+     - 177.6 x 119.1 um, 52.6%, 39,400 cells
+   * - `pme_top run 6 <pme_top_route.rst>`_
+     - pme_top
+     - detailed placement (legal)
+     - +53.0 before legalization, -128.7 after
+     - -3,498 after legalization
+     -
+     -
+     -
+     - 808.2 x 254.6 um
+   * - `pme_top run 8 <pme_top_route.rst>`_
+     - pme_top
+     - clock tree, on the routed slice's views
+     - -513.0
+     - -43,562
+     - 1,040 endpoints failing after 10,053 hold buffers
+     -
+     -
+     - 808.2 x 254.6 um

@@ -266,7 +266,9 @@ The worst setup path has a 157 ps wire in the compressor, where the routed net
 ran longer than its global route. The RTL comparison failed because synthesis
 made a memory of the power unit's unpacked ``holding`` array and regrouped its
 192 flops as ``holding[0][0..95]`` and ``holding[1][0..95]``. The array is now
-packed (commit e0f8100), and the slice is being rebuilt from that RTL.
+packed (commit e0f8100), and with that RTL the same check passed on run 10's
+routed netlist (6 of 11,518 compare points rest on 20,000 random cycles). The
+slice is being rebuilt from that RTL as run 11.
 
 A scripted ECO on the routed database (``make pme_slice-eco``,
 ``flow/pme_slice/eco.tcl``) then closed most of the timing. ``repair_timing``
@@ -295,6 +297,9 @@ for hold. Timed by sign-off on the ECO's database:
    * - SLVT cells
      - 677 (1.7%)
      - 694 (1.8%)
+   * - sign-off checks failed
+     - rtl, ir, electrical, record (slack open)
+     - ir, electrical, record (slack open)
 
 For the slew misses the repair at global route now keeps 20% in hand
 (``flow/pme_slice/grt_pre.tcl``); that takes effect in the rebuild. The IR

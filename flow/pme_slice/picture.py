@@ -14,7 +14,8 @@ config.lef_files = [
 config.produce_cell_outlines = True
 config.macro_resolution_mode = 1
 config.cell_outline_layer = "OUTLINE"
-config.produce_regular_routing = False
+routed = os.environ.get("PICTURE_ROUTED") == "1"
+config.produce_regular_routing = routed
 config.produce_via_geometry = False
 config.produce_labels = False
 config.produce_lef_labels = False
@@ -29,8 +30,10 @@ view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 
-# cell and macro outlines over the M5 straps
+# cell and macro outlines over the M5 straps, and the signal wires of a routed slice
 colours = {"OUTLINE": 0x4060c0, "M5": 0xd04040}
+if routed:
+    colours.update({"M2": 0x60b060, "M3": 0xc0a040, "M4": 0xa060c0})
 layout = view.cellview(0).layout()
 view.clear_layers()
 for index in layout.layer_indexes():

@@ -88,7 +88,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 25
 
 # global route
-export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

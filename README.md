@@ -8,33 +8,40 @@ is built in ASAP7 at 983.04 MHz as one top level, `pme_top`, holding eight
 copies of one hardened partition, `pme_slice` (four 256 x 128 SRAMs each), one
 slice per receive antenna and carrier.
 
-![placed pme_slice](runs/pme_slice_place_3.png)
+![routed pme_slice](runs/pme_slice_route_10.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on their floorplans. The slice is placed within its timing target and
-globally routed; its detailed routing, the top's legal placement and timing,
-and a whole sign-off run at either level are still open. Every open item is
-listed in `signoff/pending` with its figure. The RTL is not frozen yet.
+The design is **not signed off**. The slice is routed, filled and streamed to
+GDS (run 10), closed by a threshold-voltage ECO on the routed database, and a
+whole `signoff run` of it leaves setup at SS 5.3 ps short on one endpoint,
+176 pins over the slew limit and a static drop of 1.04% against 1%. The top is
+placed legally on the routed slice's views and its clock trees are built, but
+its register trees carry 345 ps of skew and it misses setup by 513 ps after
+the tree stage (run 8). Every open item is listed in `signoff/pending` with
+its figure.
+
+The RTL is frozen at commit e0f8100. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures come from commit 0615f6b (CI, 22 minutes) and the runs named.
+Figures come from the runs named; CI figures from the last landing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, pme_slice | 983.04 MHz (1017.25 ps), placed WNS no worse than -51 ps | placed WNS -25.2 ps at SS; -12.5 ps in the later run 9 | runs/pme_slice_place.rst, runs/pme_slice_route.rst |
-| clock, pme_top | as above | -1,093.5 ps after legalization, 4 cells not legal (open) | runs/pme_top_place.rst |
+| clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup -5.3 ps on 1 endpoint, hold met (after the ECO); -34.7 ps routed | run 10, runs/pme_slice_route.rst |
+| clock, pme_top | as above | -513.0 ps after the tree stage, 1,040 hold endpoints left (open) | run 8, runs/pme_top_route.rst |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices | `make latency` on RTL |
 | report latency, west-most slice to report pins | at most 5 | 5 | `make latency` on RTL |
-| slice size | about 24,000 cells | 37,609 at synthesis, LAGS = 4 | runs/pme_slice_synth.rst |
+| slice size | about 24,000 cells | 37,605 at synthesis, 39,400 routed, LAGS = 4 | runs/pme_slice_synth.rst, run 10 |
 | top size, own logic | about 17,000 cells | 36,027 at synthesis | runs/pme_top_place.rst |
-| slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 51.4% | `make pme_slice-check-floorplan` |
+| slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 52.6% routed | `make pme_slice-check-final` on run 10 |
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um, channels 12 um | runs/pme_top_place.rst |
-| SLVT share | at most 28% | 0% placed slice | `make pme_slice-check-floorplan` |
-| static IR drop | 1.0% slice, 2.0% top | not run yet (open) | |
+| SLVT share | at most 28% | slice 1.8% routed; top 0% placed | `make pme_slice-check-final`, scripts/check_design_slvt.tcl |
+| static IR drop | 1.0% slice, 2.0% top | slice 1.04% VDD, 1.03% VSS (open); top not run | run 10 sign-off |
+| slice DRC, LVS, routing | no marker beyond a stock block's | passed | run 10 sign-off |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
-| mutants | 85% of 30, 70% of 20 in control | slice passed; top 22 of 30 and 17 of 20 (open) | `signoff run --only mutants` in CI |
+| mutants | 85% of 30, 70% of 20 in control | slice passed; top 25 of 30 and 17 of 20 (open) | `signoff run --only mutants` |
 
 ## Tools
 
@@ -51,11 +58,16 @@ runs `make -j4 -O ci` (about 22 minutes): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, and `signoff run --early` on the placed slice and on the top,
-synthesized against the slice views committed in `views/` (written from the
-placed slice, so their timing is an estimate). Open items in `signoff/pending`
-keep a failing check open rather than failed. The project's own checks outside
-CI are `make model` (Murphi), `make fourstate` (Icarus), `make unit` and
-`scripts/scan_shift.sh`.
+synthesized against the slice views committed in `views/` (written by
+`make pme_slice-views` from the routed slice after its ECO). Open items in
+`signoff/pending` keep a failing check open rather than failed.
+
+`make signoff` builds both levels from a clean checkout to GDS and then runs
+`signoff run` on each level, flat timing, the bus plan, the target checks on
+the final databases, the scan shift through every chain of both levels, the
+latency script and the four-state simulation, and fails at the end if any of
+them failed. It takes hours and runs outside CI. The other own checks are
+`make model` (Murphi), `make fourstate` (Icarus) and `make unit`.
 
 ## Layout
 

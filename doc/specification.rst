@@ -446,9 +446,22 @@ and M7. M8 and M9 carry only the supply mesh.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge and runs as a trunk along the
-channel between the rows, with taps to the eight slice clock pins and to the
-register groups of the strips and stations. The top tree allows for the slice's
-insertion delay as its timing view gives it. Inside the slice the SRAM clock
-pins are hung on the register tree after it is built. The ``aclk`` tree is built
-to the ``clk`` insertion delay at the register file.
+``clk`` enters at the middle of the west edge. The eight slice clock pins
+have a tree of their own: a root beside the port, a trunk with a repeater
+every 100 um or so along the channel between the rows, and an H from the
+centre of the channel with one tap for each column of two slices, so that
+every pin lies the same wire length and number of buffers from the root. The
+registers of the strips and stations hang on the tool's register trees from
+the same port. Each slice's port budgets count from its own registers' mean
+clock arrival, which lies the slice's insertion delay (written with its timing
+views, 177.9 ps at SS for the routed slice) behind its pin, so the side that is
+early is delayed at the port until the stations' mean arrival equals a slice
+pin's arrival plus that delay, and each slice then waits behind its tap until
+its registers match its own station. The ``aclk`` tree is delayed at its port
+to the ``clk`` insertion of the top's registers.
+
+Inside the slice, the registers of each SRAM channel have a subtree rooted at
+the channel's south mouth, because over an SRAM only M5 is free and a branch
+from the open area must enter the channel there. The SRAM clock pins are hung
+on the register tree after it is built, through a branch buffer at their
+channel's mouth and a leaf buffer beside each pin.

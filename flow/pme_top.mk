@@ -7,6 +7,7 @@ PME_TOP_CONFIG = $(CURDIR)/flow/pme_top/config.mk
 # slice abstract
 PME_TOP_SLICE_DIR ?= $(CURDIR)/build/pme_slice/results/asap7/pme_slice/eco
 PME_TOP_SLICE_TARGET ?= pme_slice-abstract
+PME_TOP_SLICE_GDS ?= $(PME_TOP_SLICE_DIR)/6_final.gds
 PME_TOP_SLICE_VIEWS = $(PME_TOP_SLICE_DIR)/pme_slice.lef $(PME_TOP_SLICE_DIR)/pme_slice_ss.lib $(PME_TOP_SLICE_DIR)/pme_slice_ff.lib
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here
@@ -88,7 +89,7 @@ pme_top-route: pme_top-grt
 	$(call pme_top_stage,route,$(PME_TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(PME_TOP_ROUTE_CORES),$(PME_TOP_ROUTE_SETTINGS))
 
 pme_top-final: pme_top-route
-	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds SLICE_GDS=$(PME_TOP_SLICE_DIR)/6_final.gds,$(PME_TOP_FINAL_SETTINGS))
+	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds SLICE_GDS=$(PME_TOP_SLICE_GDS),$(PME_TOP_FINAL_SETTINGS))
 
 PME_TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -1,10 +1,14 @@
 include = ["signoff/pme_slice.limits.toml", "signoff/pme_slice.sources.toml"]
 design = "designs/pme_slice.json"
 
+# the slice's build folder; another run's folder can be judged with -D slice_work=FOLDER
+[vars]
+slice_work = "build/pme_slice"
+
 [files]
-synth = "build/pme_slice/results/asap7/pme_slice/base/1_2_yosys.v"
-odb = "build/pme_slice/results/asap7/pme_slice/eco/6_final.odb"
-gds = "build/pme_slice/results/asap7/pme_slice/eco/6_final.gds"
+synth = "$slice_work/results/asap7/pme_slice/base/1_2_yosys.v"
+odb = "$slice_work/results/asap7/pme_slice/eco/6_final.odb"
+gds = "$slice_work/results/asap7/pme_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,14 +2,16 @@ include = ["signoff/pme_top.limits.toml", "signoff/pme_top.sources.toml"]
 design = "designs/pme_top.json"
 patience = 4
 
-# the slice's views: its routed build by default, the committed views/ in CI (-D slice_views=views)
+# the slice's views: its routed build by default, the committed views/ in CI (-D slice_views=views);
+# another build of the top can be judged with -D top_work=FOLDER
 [vars]
 slice_views = "build/pme_slice/results/asap7/pme_slice/eco"
+top_work = "build/pme_top"
 
 [files]
-synth = "build/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
-odb = "build/pme_top/results/asap7/pme_top/base/6_final.odb"
-gds = "build/pme_top/results/asap7/pme_top/base/6_final.gds"
+synth = "$top_work/results/asap7/pme_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/pme_top/base/6_final.odb"
+gds = "$top_work/results/asap7/pme_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +27,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "pme_slice"
 lef = "$slice_views/pme_slice.lef"
-gds = "build/pme_slice/results/asap7/pme_slice/eco/6_final.gds"
+gds = "$slice_views/6_final.gds"
 lib = { slow = "$slice_views/pme_slice_ss.lib", typical = "$slice_views/pme_slice_tt.lib", fast = "$slice_views/pme_slice_ff.lib" }
 
 # drivers and loads of the top ports: the neighbour abuts, so a mid-size driver and a pin plus about 30 um of wire

@@ -89,6 +89,9 @@ export CTS_CLUSTER_DIAMETER = 25
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+# the repair after the global route fixed setup in 25 minutes but repaired hold at 13 endpoints
+# a minute with 1,812 to go (run 8), so this pass routes with the timing of the tree stage
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

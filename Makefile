@@ -48,6 +48,16 @@ latency:
 fourstate:
 	scripts/fourstate.sh
 
+# latency on the three pairs of netlists, and the four-state check on the synthesized pair
+.PHONY: latency-netlists fourstate-netlist
+
+latency-netlists:
+	scripts/latency_netlists.sh
+
+fourstate-netlist:
+	scripts/latency_netlists.sh --lists-only synth
+	scripts/fourstate.sh --netlist build/latency-netlists/synth/netlists.txt --out build/latency-netlists/fourstate
+
 unit:
 	tests/unit/slice/run.sh
 	tests/unit/correlator/run.sh

@@ -224,13 +224,57 @@ go unnoticed. It runs ``+test=workload`` and ``+test=same_cycle``.
      - at most 5
 
 An RE is matched by its lane and its 32-bit value among the last 16 cycles of
-that lane. A run without matched REs or reports for any slice fails. For a
-netlist, ``--netlist FILE`` replaces the RTL by the files listed in ``FILE``
-(netlist and cell models), and the probe's signal names can be set with
-``CAP_DATA``, ``CAP_VALID``, ``LAG_DATA`` and ``LAG_VALID``. The script builds
-under ``build/tb/latency``. ``tests/cases/latency_skew.sh`` delays the probe of
-``u_slice_3`` by one cycle through ``--skew-slice 3``, and the script must then
-fail on unequal ingress latencies.
+that lane. A run without matched REs or reports for any slice fails. The
+script builds under ``build/tb/latency``. ``tests/cases/latency_skew.sh``
+delays the probe of ``u_slice_3`` by one cycle through ``--skew-slice 3``, and
+the script must then fail on unequal ingress latencies.
+
+For netlists, ``--netlist FILE`` replaces the RTL by the files listed in
+``FILE``. A line such as ``CAP_VALID=cap_valid_q`` in the list names a signal
+of the probe, and the environment variables ``CAP_DATA``, ``CAP_VALID``,
+``LAG_DATA`` and ``LAG_VALID`` take precedence over the list. Each test may
+run for an hour on a netlist (``LATENCY_TIMEOUT``, in seconds), against five
+minutes on RTL. ``scripts/latency_netlists.sh`` (``make latency-netlists``)
+copies the netlists into ``build/latency-netlists/netlists``, writes one list
+for each of the following pairs and runs them. A pair whose netlist is missing
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - ``pme_top``
+     - ``pme_slice``
+   * - ``synth``
+     - ``1_2_yosys.v`` of ``build/pme_top_final``
+     - ``1_2_yosys.v``
+   * - ``slice_final``
+     - ``1_2_yosys.v`` of ``build/pme_top_final``
+     - ``6_final.v`` after the ECO
+   * - ``final``
+     - ``6_final.v`` of ``build/pme_top_final`` or else ``build/pme_top``
+     - ``6_final.v`` after the ECO
+
+Each list holds the two netlists with their MD5 sums, the package
+``pme_pkg`` that the testbench imports, the project's models of
+``fakeram_256x128`` and ``ICGx1_ASAP7_75t_R``, and the kit's RVT cell models,
+which are also copied under the LVT and SLVT names. Flop outputs are delayed by
+10 ps, because in zero delay a late leaf of the routed slice's clock tree would
+otherwise see its neighbour's new value. The state of every flop starts with
+QN high, so every register starts at 0 as in the RTL run. Verilator has no X,
+and with QN low the registers ahead of the capture register would present a
+valid RE before reset reaches them. Synthesis splits the capture register
+into single bits, so the probe reads the 32 nets ``\cap_data_q[31]`` to
+``\cap_data_q[0]`` and the net ``cap_valid_q``. Both slice netlists keep these
+names on the nets driven by the capture flops, through an inverter because the
+kit's flops have QN only. ``lag_data`` and ``lag_valid`` are read at the
+slice's ports, which the output flops drive through an inverter and, in the
+routed slice, an output buffer. ``scan_en`` and ``test_mode`` stay low.
+Building one pair takes about 35 minutes and up to 20 GB of memory at four
+threads, and ``+test=same_cycle`` then runs for about 80 seconds.
+``tests/cases/latency_netlist_extra_register.sh`` puts one more flop and an
+inverter on every bit of the ingress lane of ``u_slice_3`` in the synthesized
+top, and the netlist run must then fail with 5 cycles at that slice.
 
 Readings of the specification
 -----------------------------

@@ -105,11 +105,36 @@ run 8 the setup skew of ``clk`` is 345 ps, between a combiner flop clocked at
      -
      - 344.8 ps
 
+Global route
+------------
+
+With the platform's 25% reserve on every layer, run 7's global route still
+had 158 horizontally overflowing tiles after 15 extra rounds, in the middle
+channel beside the stations of the second and fourth columns (x near 300 and
+650 um), where the ingress lanes, the lag-power streams, the slice clock taps
+and the stations' hold buffers share 12 um. With 10% (``flow/pme_top/grt_pre.tcl``)
+run 8 had 205 overflowing tiles after five extra rounds and none at the end::
+
+    M2             1246443        361397           28.99%             0 /  0 /  0
+    M6             2349760        304384           12.95%             0 /  0 /  0
+    M7             4706229        138821            2.95%             0 /  0 /  0
+    Total         12109371       1519024           12.54%             0 /  0 /  0
+
+The repair after the global route took setup TNS from -121.6 ns to -7.1 ns in
+25 minutes, but left WNS at -216.4 ps on the arbiter's finished-job inputs,
+which arrive from the stations across the die in one cycle. Its hold repair
+then met 13 endpoints a minute with 1,812 to go, and was stopped. This pass
+routes with the timing of the tree stage (``SKIP_INCREMENTAL_REPAIR = 1``),
+so that a routed top, a GDS and a whole sign-off run exist to show every class
+of violation.
+
 Open items
 ----------
 
 * The register trees of the top need their own structure (a trunk along the
   middle channel and balanced branches into the strips), and the gated
   subtrees need balancing against the free ones.
-* The arbiter's job-window and pass-finished signals cross the die in one
-  cycle and miss setup after legalization.
+* The arbiter's job-window, finished-job and pass-finished signals cross the
+  die in one cycle and miss setup by up to 216 ps after repair; they need a
+  station of their own in the RTL.
+* The repair after the global route is skipped in this pass.

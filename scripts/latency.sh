@@ -20,11 +20,23 @@ mkdir -p "$out"
 
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || { echo "latency: no file list $netlist"; echo "LATENCY FAIL"; exit 1; }
-  design=$(grep -v '^\s*#' "$netlist" | grep -v '^\s*$')
+  entries=$(grep -v '^\s*#' "$netlist" | grep -v '^\s*$')
+  design=$(echo "$entries" | grep -v '^[A-Z_]*=')
+
+  # a list may name the probe's signals, one NAME=expression line each, and the environment
+  # still takes precedence
+  while IFS='=' read -r name value; do
+    case "$name" in
+      CAP_DATA | CAP_VALID | LAG_DATA | LAG_VALID) [ -n "${!name:-}" ] || printf -v "$name" '%s' "$value" ;;
+      *) echo "latency: unknown setting $name in $netlist"; echo "LATENCY FAIL"; exit 1 ;;
+    esac
+  done < <(echo "$entries" | grep '^[A-Z_]*=')
+  limit=${LATENCY_TIMEOUT:-3600}
 else
   design=$(python3 -c 'import json; print("\n".join(json.load(open("designs/pme_top.json"))["files"]))')
   design="$design
 $(ls tests/unit/models/*.sv)"
+  limit=${LATENCY_TIMEOUT:-300}
 fi
 for file in $design; do
   [ -f "$file" ] || { echo "latency: missing $file"; echo "LATENCY FAIL"; exit 1; }
@@ -75,7 +87,8 @@ mv "$out/sources.new" "$out/sources"
 status=0
 for test in workload same_cycle; do
   log="$out/$test.log"
-  timeout 300 "$out/obj/sim" +test=$test +latency_skew=$skew +period_ns=1.01725 > "$log" 2>&1
+  timeout "$limit" "$out/obj/sim" +test=$test +latency_skew=$skew +period_ns=1.01725 > "$log" 2>&1
+  [ $? -ne 124 ] || echo "$test: no result within $limit s"
   echo "$test: $(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)"
   grep '^LATENCY' "$log"
   if ! grep -q '^LATENCY PASS' "$log" || grep -q '^LATENCY FAIL' "$log"; then

@@ -126,3 +126,12 @@ global-route overflow, where global routing ran.
      -
      -
      - 808.2 x 254.6 um
+   * - `pme_slice run 11 <pme_slice_route.rst>`_
+     - pme_slice
+     - detailed route, stopped with one violation
+     - -10.4 at global route
+     - -16.3 at global route
+     - met at global route
+     - 0
+     - 1 (stopped)
+     - rebuilt from commit e0f8100

@@ -306,11 +306,22 @@ For the slew misses the repair at global route now keeps 20% in hand
 drop is fed at the 231 landings of the top's M6 straps, which stand 17.28 um
 apart; halving that pitch at the top is the next step.
 
+Run 11: rebuild from the frozen RTL
+-----------------------------------
+
+Run 11 rebuilt the slice from commit e0f8100 with the 20% slew margin at the
+global route. The global route had no overflow, and with the repair setup
+stood at -10.4 ps (TNS -16.3 ps) and hold had no violation. Detailed routing
+went down to one violation, which stayed through the stubborn-tile passes,
+and the run was stopped there to give the machine to the top's detailed
+routing. It has no final database, GDS or sign-off run.
+
 Open items
 ----------
 
 * Setup misses by 5.3 ps on one endpoint after the ECO, 176 pins break the
   slew limit at SS, and the static drop is 1.04% against 1%.
-* The rebuild from the frozen RTL (run 11) has not been judged in this record.
+* The rebuild from the frozen RTL (run 11) was stopped in detailed routing
+  with one violation left.
 * The chosen leaf of the SRAM branch and the 7% reserve on the vertical layers
   rest on run 10 alone.

@@ -41,10 +41,17 @@ set core_clock [at_mean_arrival clk]
 set bus_clock [at_mean_arrival aclk]
 
 # scan chains
-set_input_delay {*}$core_clock -max 1000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 1000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# chain 9 holds the aclk flops, so its ports go with aclk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_clock -max 1000 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 1000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$bus_clock -max 1000 [get_ports {scan_in[9]}]
+set_input_delay {*}$bus_clock -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$bus_clock -max 1000 [get_ports {scan_out[9]}]
+set_output_delay {*}$bus_clock -min 0 [get_ports {scan_out[9]}]
 set_input_delay {*}$core_clock -max 1000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
 

@@ -1,5 +1,4 @@
 proc scan_stitch_chains {in_bus out_bus chain_count column_width} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
 
   set flops {}
@@ -38,53 +37,54 @@ proc scan_stitch_chains {in_bus out_bus chain_count column_width} {
     if {$in_term eq "NULL" || $out_term eq "NULL"} {
       error "scan stitch: no port $in_bus\[$chain\] or $out_bus\[$chain\]"
     }
-    set previous [$in_term getNet]
-
-    foreach entry [lindex $chains $chain] {
-      set inst [lindex $entry 0]
-      set shift_in [$inst findITerm SI]
-      $shift_in disconnect
-      $shift_in connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_qn"]
-        [$inst findITerm QN] connect $previous
-      }
-    }
-
-    # scan_out
-    # the RTL ties the port low, through a buffer after synthesis. The tie and its buffers go, and
-    # a buffer beside the last flop drives the port from that flop's QN, which keeps the flop's own
-    # net and loads as they are.
-    set out_net [$out_term getNet]
-    set net $out_net
-    while {$net ne ""} {
-      set iterms [$net getITerms]
-      if {$net ne $out_net && [llength $iterms] > 1} {
-        break
-      }
-      set driver [[$net getFirstOutput] getInst]
-      set master [[$driver getMaster] getName]
-      set next ""
-      if {[string match BUF* $master]} {
-        set next [[$driver findITerm A] getNet]
-      } elseif {![string match TIE* $master]} {
-        error "scan stitch: $out_bus\[$chain\] is driven by [$driver getName] ($master), not by a tie"
-      }
-      odb::dbInst_destroy $driver
-      if {$net ne $out_net} {
-        odb::dbNet_destroy $net
-      }
-      set net $next
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    set last_box [[lindex $chains $chain end 0] getBBox]
-    $buffer setLocation [$last_box xMin] [$last_box yMin]
-    $buffer setPlacementStatus PLACED
-
+    scan_thread_chain [lmap entry [lindex $chains $chain] {lindex $entry 0}] $in_term $out_term $chain
     puts "scan chain $chain: [llength [lindex $chains $chain]] flops from $in_bus\[$chain\] to $out_bus\[$chain\]"
   }
   return $total
+}
+
+# threads the flops, in order, from in_term to out_term. The RTL ties the port low, through a
+# buffer after synthesis. The tie and its buffers go, and a buffer beside the last flop drives the
+# port from that flop's QN, which keeps the flop's own net and loads as they are.
+proc scan_thread_chain {flops in_term out_term chain} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set previous [$in_term getNet]
+  foreach inst $flops {
+    set shift_in [$inst findITerm SI]
+    $shift_in disconnect
+    $shift_in connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  set out_net [$out_term getNet]
+  set net $out_net
+  while {$net ne ""} {
+    if {$net ne $out_net && [llength [$net getITerms]] > 1} {
+      break
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set next ""
+    if {[string match BUF* $master]} {
+      set next [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      error "scan stitch: [$out_term getName] is driven by [$driver getName] ($master), not by a tie"
+    }
+    odb::dbInst_destroy $driver
+    if {$net ne $out_net} {
+      odb::dbNet_destroy $net
+    }
+    set net $next
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  set last_box [[lindex $flops end] getBBox]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
 }

@@ -4,7 +4,6 @@
 # lockup latch: scan_in[8] to scan_out[8] through the clk flops and scan_in[9] to scan_out[9]
 # through the aclk flops. Each is ordered in 5 um columns, west to east, up one column and down
 # the next.
-set db [ord::get_db]
 set block [ord::get_db_block]
 set column_dbu [ord::microns_to_dbu 5.0]
 
@@ -47,49 +46,11 @@ foreach inst [$block getInsts] {
   lappend chain_flops($port) [list $inst $column [expr {$column % 2 == 0 ? $y : -$y}]]
 }
 
+source $::env(TOP_FLOW_DIR)/../common/scan_stitch.tcl
 foreach {port chain} {clk 8 aclk 9} {
   set ordered [lsort -integer -index 1 [lsort -integer -index 2 $chain_flops($port)]]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach entry $ordered {
-    set inst [lindex $entry 0]
-    set shift_in [$inst findITerm SI]
-    $shift_in disconnect
-    $shift_in connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_qn"]
-      [$inst findITerm QN] connect $previous
-    }
-  }
-
-  # the RTL ties scan_out low through a buffer; both go, and a buffer beside the last flop drives
-  # the port
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set net $out_net
-  while {$net ne ""} {
-    if {$net ne $out_net && [llength [$net getITerms]] > 1} {
-      break
-    }
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    set next ""
-    if {[string match BUF* $master]} {
-      set next [[$driver findITerm A] getNet]
-    } elseif {![string match TIE* $master]} {
-      error "scan chains: scan_out\[$chain\] is driven by [$driver getName] ($master), not by a tie"
-    }
-    odb::dbInst_destroy $driver
-    if {$net ne $out_net} {
-      odb::dbNet_destroy $net
-    }
-    set net $next
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  set last_box [[lindex $ordered end 0] getBBox]
-  $buffer setLocation [$last_box xMin] [$last_box yMin]
-  $buffer setPlacementStatus PLACED
+  scan_thread_chain [lmap entry $ordered {lindex $entry 0}] [$block findBTerm "scan_in\[$chain\]"] \
+    [$block findBTerm "scan_out\[$chain\]"] $chain
   puts "scan chain $chain: [llength $ordered] $port flops from scan_in\[$chain\] to scan_out\[$chain\]"
 }
 global_connect

@@ -12,12 +12,13 @@ slice per receive antenna and carrier.
 
 The design is **not signed off**. The slice is routed, filled and streamed to
 GDS (run 10), closed by a threshold-voltage ECO on the routed database, and a
-whole `signoff run` of it leaves setup at SS 5.3 ps short on one endpoint,
-176 pins over the slew limit and a static drop of 1.04% against 1%. The top is
-placed legally on the routed slice's views and its clock trees are built, but
-its register trees carry 345 ps of skew and it misses setup by 513 ps after
-the tree stage (run 8). Every open item is listed in `signoff/pending` with
-its figure.
+whole `signoff run` of it passes 25 checks, DRC, LVS and routing among them, but
+leaves setup at SS 5.3 ps short on one endpoint, 176 pins over the slew limit
+and a static drop of 1.04% against 1%. The top is placed legally on the routed
+slice's views, its clock trees are built and it is routed globally without
+overflow (run 8), but its register trees carry 345 ps of skew, it misses setup
+by 216 ps after repair, and its detailed routing, GDS and whole sign-off run
+are still open. Every open item is listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -29,19 +30,20 @@ Figures come from the runs named; CI figures from the last landing.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup -5.3 ps on 1 endpoint, hold met (after the ECO); -34.7 ps routed | run 10, runs/pme_slice_route.rst |
-| clock, pme_top | as above | -513.0 ps after the tree stage, 1,040 hold endpoints left (open) | run 8, runs/pme_top_route.rst |
+| clock, pme_top | as above | -513.0 ps after the tree stage, -216.4 ps after repair at global route, hold open (open) | run 8, runs/pme_top_route.rst |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices | `make latency` on RTL |
 | report latency, west-most slice to report pins | at most 5 | 5 | `make latency` on RTL |
 | slice size | about 24,000 cells | 37,605 at synthesis, 39,400 routed, LAGS = 4 | runs/pme_slice_synth.rst, run 10 |
-| top size, own logic | about 17,000 cells | 36,027 at synthesis | runs/pme_top_place.rst |
+| top size, own logic | about 17,000 cells | 36,019 at synthesis, 50,567 after the tree and its 10,053 hold buffers | run 8 |
 | slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 52.6% routed | `make pme_slice-check-final` on run 10 |
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um, channels 12 um | runs/pme_top_place.rst |
-| SLVT share | at most 28% | slice 1.8% routed; top 0% placed | `make pme_slice-check-final`, scripts/check_design_slvt.tcl |
+| SLVT share | at most 28% | slice 1.8% routed, top 0.5% globally routed, whole design 1.6% | scripts/check_design_slvt.tcl on runs 10 and 8 |
 | static IR drop | 1.0% slice, 2.0% top | slice 1.04% VDD, 1.03% VSS (open); top not run | run 10 sign-off |
 | slice DRC, LVS, routing | no marker beyond a stock block's | passed | run 10 sign-off |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
-| mutants | 85% of 30, 70% of 20 in control | slice passed; top 25 of 30 and 17 of 20 (open) | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice passed; top 25 of 30 (open) and 17 of 20 | `signoff run --only mutants` on run 10 and run 8 |
+| bus plan | every bus within its bound | ingress 4 cycles into every slice, reports 5, from run 8's global route | runs/pme_top_bus_plan.rst |
 
 ## Tools
 

@@ -117,15 +117,24 @@ global-route overflow, where global routing ran.
      -
      -
      - 808.2 x 254.6 um
-   * - `pme_top run 8 <pme_top_route.rst>`_
+   * - `pme_top run 7 <pme_top_route.rst>`_
      - pme_top
-     - clock tree, on the routed slice's views
-     - -513.0
-     - -43,562
-     - 1,040 endpoints failing after 10,053 hold buffers
+     - global route, stopped with overflow (25% reserve)
      -
+     -
+     - 8,895 hold buffers in the tree stage
+     - 158 tiles after 15 extra rounds
      -
      - 808.2 x 254.6 um
+   * - `pme_top run 8 <pme_top_route.rst>`_
+     - pme_top
+     - global route; detailed route in its first pass
+     - -513.0 after the tree, -216.4 after repair at global route
+     - -43,562 after the tree, -7,085 after repair
+     - 1,040 endpoints failing after 10,053 hold buffers; 1,812 at global route
+     - 0 (10% reserve)
+     -
+     - 808.2 x 254.6 um, 50,567 cells
    * - `pme_slice run 11 <pme_slice_route.rst>`_
      - pme_slice
      - detailed route, stopped with one violation

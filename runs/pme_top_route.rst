@@ -138,3 +138,8 @@ Open items
   die in one cycle and miss setup by up to 216 ps after repair; they need a
   station of their own in the RTL.
 * The repair after the global route is skipped in this pass.
+
+Run 8 as placed: the cells of the west strip, the channels and the east strip
+around the eight slices.
+
+.. image:: pme_top_place_8.png

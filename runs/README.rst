@@ -129,8 +129,8 @@ global-route overflow, where global routing ran.
    * - `pme_top run 8 <pme_top_route.rst>`_
      - pme_top
      - global route; detailed route in its first pass
-     - -513.0 after the tree, -216.4 after repair at global route
-     - -43,562 after the tree, -7,085 after repair
+     - -513.0 after the tree, -156.9 after repair at global route
+     - -43,562 after the tree, -1,414 after repair
      - 1,040 endpoints failing after 10,053 hold buffers; 1,812 at global route
      - 0 (10% reserve)
      -

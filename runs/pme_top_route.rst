@@ -120,9 +120,13 @@ run 8 had 205 overflowing tiles after five extra rounds and none at the end::
     M7             4706229        138821            2.95%             0 /  0 /  0
     Total         12109371       1519024           12.54%             0 /  0 /  0
 
-The repair after the global route took setup TNS from -121.6 ns to -7.1 ns in
-25 minutes, but left WNS at -216.4 ps on the arbiter's finished-job inputs,
-which arrive from the stations across the die in one cycle. Its hold repair
+The repair after the global route took setup from -216.4 ps on 1,357
+endpoints (TNS -121.6 ns) to -156.9 ps on 23 (TNS -1.4 ns) in 25 minutes. The
+23 are the arbiter's finished-job inputs, which arrive from the stations
+across the die in one cycle::
+
+    final |  275 |  2279 |  358 |  9 |  35 |  +0.0% | -156.894 |  -7637.6 |  -1413.7 |  23 | u_arbiter/job_finished_number_q\[4\]$_DFF_P_/D
+ Its hold repair
 then met 13 endpoints a minute with 1,812 to go, and was stopped. This pass
 routes with the timing of the tree stage (``SKIP_INCREMENTAL_REPAIR = 1``),
 so that a routed top, a GDS and a whole sign-off run exist to show every class
@@ -135,7 +139,7 @@ Open items
   middle channel and balanced branches into the strips), and the gated
   subtrees need balancing against the free ones.
 * The arbiter's job-window, finished-job and pass-finished signals cross the
-  die in one cycle and miss setup by up to 216 ps after repair; they need a
+  die in one cycle and miss setup by up to 157 ps after repair; they need a
   station of their own in the RTL.
 * The repair after the global route is skipped in this pass.
 

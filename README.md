@@ -17,7 +17,7 @@ leaves setup at SS 5.3 ps short on one endpoint, 176 pins over the slew limit
 and a static drop of 1.04% against 1%. The top is placed legally on the routed
 slice's views, its clock trees are built and it is routed globally without
 overflow (run 8), but its register trees carry 345 ps of skew, it misses setup
-by 216 ps after repair, and its detailed routing, GDS and whole sign-off run
+by 157 ps after repair, and its detailed routing, GDS and whole sign-off run
 are still open. Every open item is listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
@@ -30,7 +30,7 @@ Figures come from the runs named; CI figures from the last landing.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup -5.3 ps on 1 endpoint, hold met (after the ECO); -34.7 ps routed | run 10, runs/pme_slice_route.rst |
-| clock, pme_top | as above | -513.0 ps after the tree stage, -216.4 ps after repair at global route, hold open (open) | run 8, runs/pme_top_route.rst |
+| clock, pme_top | as above | -513.0 ps after the tree stage, -156.9 ps on 23 endpoints after repair at global route, hold open (open) | run 8, runs/pme_top_route.rst |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices | `make latency` on RTL |
 | report latency, west-most slice to report pins | at most 5 | 5 | `make latency` on RTL |

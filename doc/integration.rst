@@ -69,3 +69,16 @@ buffers only, with no flip-flop, so a capture cycle follows a fall of
 slice k in turn, chain 8 holds the top's ``clk`` flip-flops and chain 9 its
 ``aclk`` flip-flops. Every chain is clocked by one clock. The reset synchronizers
 are in no chain.
+
+Hand-off views
+--------------
+
+``make pme_slice-abstract`` writes the slice's views from its routed database
+after the ECO, each Liberty corner in an OpenROAD session of its own: the
+abstract LEF, the timing views at SS, TT and FF, and beside each a file with the
+mean clock arrival of the slice's registers behind its ``clk`` pin (177.9 ps at
+SS for run 10), which the top's clock tree is balanced against. The GDS,
+netlist, SPEF and SDC of the slice are in the same results folder
+(``6_final.*``). ``make pme_slice-views`` copies the views into ``views/``, from
+which CI synthesizes the top. ``make pme_top-final`` writes the top's GDS, with
+the slice's GDS merged, and its netlist, SPEF and SDC.

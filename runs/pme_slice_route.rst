@@ -306,6 +306,16 @@ For the slew misses the repair at global route now keeps 20% in hand
 drop is fed at the 231 landings of the top's M6 straps, which stand 17.28 um
 apart; halving that pitch at the top is the next step.
 
+The scan shift through the four chains passed on the final netlist after the
+ECO (``scripts/scan_shift.sh``, 2 min 49 s), and failed on a copy whose first
+scan flop has its enable tied low::
+
+    shift: 258 bits compared over 4 chains, 0 mismatches
+    capture: 3634 bits compared, 0 unknown before the capture
+    SCAN PASS
+
+    SCAN FAIL: shift mismatches by cycle 927
+
 Run 11: rebuild from the frozen RTL
 -----------------------------------
 

@@ -2,9 +2,10 @@
 # usage: scripts/scan_shift.sh [NETLIST [SLICE_NETLIST]]
 # one netlist is a slice (default: the routed slice), two are a top and the slice that it links
 set -euo pipefail
+trap 'echo "SCAN FAIL: the script stopped at line $LINENO"' ERR
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${1:-$root/build/pme_slice/results/asap7/pme_slice/base/6_final.v}
+netlist=${1:-$root/build/pme_slice/results/asap7/pme_slice/eco/6_final.v}
 slice=${2:-}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 if [ -n "$slice" ]; then
@@ -46,7 +47,8 @@ python3 "$root/scripts/scan_chains.py" "$netlist" $design "$work" ${slice:+"$sli
   { echo "SCAN FAIL: chains"; exit 1; }
 
 # physical cells
-cat "$netlist" $slice | grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' | sort -u |
+# a final netlist is written without them, so finding none is no error
+{ cat "$netlist" $slice | grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' || true; } | sort -u |
   awk '{ print "module " $1 "; endmodule" }' > "$work/cells/physical.v"
 
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \

@@ -132,6 +132,15 @@ routes with the timing of the tree stage (``SKIP_INCREMENTAL_REPAIR = 1``),
 so that a routed top, a GDS and a whole sign-off run exist to show every class
 of violation.
 
+Detailed routing of run 8 ran on eight threads without the repair after the
+global route. Its first pass was half done after 25 minutes, with 30,775
+violations, when this pass ended, so the top has no routed database, GDS or
+whole sign-off run yet. Sign-off's function groups on run 8's synthesis pass
+(lock, design, bench, coverage, size), gate-level simulation of the
+synthesized netlist passes from every start, and the mutants stand at 25 of
+30. Sign-off's early run on run 8 after its tree passes its constraint checks
+once scan_in[9] and scan_out[9] are timed against ``aclk``.
+
 Open items
 ----------
 
@@ -142,6 +151,7 @@ Open items
   die in one cycle and miss setup by up to 157 ps after repair; they need a
   station of their own in the RTL.
 * The repair after the global route is skipped in this pass.
+* Detailed routing, GDS and the whole sign-off run of the top.
 
 Run 8 as placed: the cells of the west strip, the channels and the east strip
 around the eight slices.

@@ -80,5 +80,13 @@ mean clock arrival of the slice's registers behind its ``clk`` pin (177.9 ps at
 SS for run 10), which the top's clock tree is balanced against. The GDS,
 netlist, SPEF and SDC of the slice are in the same results folder
 (``6_final.*``). ``make pme_slice-views`` copies the views into ``views/``, from
-which CI synthesizes the top. ``make pme_top-final`` writes the top's GDS, with
+which CI synthesizes the top.
+
+Every signal pin of the slice has a fixed place on its south edge, on M5, given
+by ``flow/pme_slice/pin_table.tcl``. The table holds the pin placement of slice
+run 10, on which the top is routed, and was written from that abstract by
+``scripts/slice_pin_table.py``. ``make pme_slice-views`` compares each new
+abstract with the table and stops on any difference, because the top's wires
+end on those pins. A pin is moved by changing the table and building both
+levels again. ``make pme_top-final`` writes the top's GDS, with
 the slice's GDS merged, and its netlist, SPEF and SDC.

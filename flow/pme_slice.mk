@@ -27,7 +27,7 @@ PME_SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 PME_SLICE_SYNTH_INPUTS = $(PME_SLICE_VERILOG) $(PME_ROOT)/constraints/pme_slice_func.sdc
 PME_SLICE_FLOORPLAN_INPUTS = $(PME_SLICE_STAMPS)/synth \
-	$(addprefix $(PME_ROOT)/flow/pme_slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
+	$(addprefix $(PME_ROOT)/flow/pme_slice/,floorplan.tcl macros.tcl pins.tcl pin_table.tcl pdn.tcl) \
 	$(PME_ROOT)/flow/common/scan_swap.tcl
 PME_SLICE_PLACE_INPUTS = $(PME_SLICE_STAMPS)/floorplan \
 	$(addprefix $(PME_ROOT)/flow/pme_slice/,connect.tcl scan.tcl) \
@@ -129,6 +129,7 @@ pme_slice-abstract: pme_slice-eco
 # the slice
 .PHONY: pme_slice-views
 pme_slice-views: pme_slice-abstract
+	python3 $(PME_ROOT)/scripts/slice_pin_table.py $(PME_SLICE_ECO)/pme_slice.lef $(PME_ROOT)/flow/pme_slice/pin_table.tcl --check
 	cp $(PME_SLICE_ECO)/pme_slice.lef $(PME_ROOT)/views/
 	$(foreach corner,ss tt ff,cp $(PME_SLICE_ECO)/pme_slice_$(corner).lib $(PME_SLICE_ECO)/pme_slice_$(corner).insertion \
 		$(PME_ROOT)/views/ &&) true

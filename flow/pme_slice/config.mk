@@ -40,9 +40,8 @@ export DIE_AREA = 0 0 $(shell awk 'BEGIN { print 2 * $(SLICE_MARGIN) + $(SLICE_C
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-export IO_CONSTRAINTS = $(SLICE_FLOW_DIR)/pins.tcl
+# every signal pin is placed from a fixed table, so the pin placer of the placement step does not run
+export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 
 export SRAM_CHANNEL = 15.0

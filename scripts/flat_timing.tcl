@@ -15,8 +15,8 @@ set slice_spef [setting SLICE_SPEF $results_slice/6_final.spef]
 set out [setting FLAT_OUT build/flat-timing]
 set no_parasitics [expr {[setting FLAT_NO_PARASITICS 0] eq "1"}]
 set tree_built [expr {[setting FLAT_CLOCK_TREE_BUILT 1] eq "1"}]
-set modes {func shift}
-set corners {ss ff}
+set modes [setting FLAT_MODES {func shift}]
+set corners [setting FLAT_CORNERS {ss ff}]
 file mkdir $out
 
 proc ps {seconds} {
@@ -77,6 +77,9 @@ if {![info exists ::env(FLAT_SESSION)]} {
   puts [join $summary \n]
   if {$no_parasitics} {
     puts "note: FLAT_NO_PARASITICS=1, no SPEF was read, so the figures are without wires"
+  }
+  if {$modes ne {func shift} || $corners ne {ss ff}} {
+    puts "note: FLAT_MODES and FLAT_CORNERS limit the run to [join $modes {, }] at [join $corners {, }]"
   }
   puts [expr {[llength $failed] ? "FLAT FAIL" : "FLAT PASS"}]
   exit [expr {[llength $failed] ? 1 : 0}]
@@ -191,21 +194,6 @@ foreach slice $slices {
 }
 say "slices: [join $slice_names { }]"
 
-# parasitics
-proc read_parasitics {} {
-  read_spef $::top_spef
-  foreach name $::slice_names {
-    read_spef -path $name $::slice_spef
-  }
-}
-
-if {!$no_parasitics} {
-  if {[catch read_parasitics message]} {
-    fault "read_spef: $message"
-    finish
-  }
-}
-
 # constraints
 # SIGNOFF_MODE selects the sign-off case analysis on scan_en and test_mode in the SDC
 set ::clock_tree_built $tree_built
@@ -220,10 +208,19 @@ if {$tree_built} {
   say "note: FLAT_CLOCK_TREE_BUILT=0, clocks are ideal"
 }
 
-# The SDC sets port loads after the SPEF was read, and OpenSTA times such a load wrongly until
-# the SPEF is read again, so the top's SPEF is read once more.
+# parasitics
+# The SDC is read before any SPEF, so its port loads are in place, and every SPEF is read once with
+# the top's first. OpenSTA joins each slice net that leaves through a port to the top net's network
+# at the slice pin, and a second read of the top's SPEF would put back the top side alone.
+# Coupling is kept because OpenSTA otherwise drops a slice net's coupling at its port node, which
+# lies on the top net (up to 0.5 fF on one lag_data bit of slice run 12).
 if {!$no_parasitics} {
-  if {[catch {read_spef $top_spef} message]} {
+  if {[catch {
+    read_spef -keep_capacitive_coupling $top_spef
+    foreach name $slice_names {
+      read_spef -keep_capacitive_coupling -path $name $slice_spef
+    }
+  } message]} {
     fault "read_spef: $message"
     finish
   }
@@ -231,59 +228,86 @@ if {!$no_parasitics} {
 
 # annotation
 # a driver whose net has no load (a dummy clock load, an unused input port) needs no parasitics
+# The graph's wire edges are used because get_pins -of_objects stops at the slice boundary, and a
+# name that is neither a pin nor a port counts as loaded.
 proc loaded {name} {
   set pin [get_pins -quiet $name]
-  if {[llength $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
-  } else {
-    set net [get_nets -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
   }
-  if {![llength $net]} {
-    return 0
+  if {![llength $pin]} {
+    return 1
   }
-  foreach other [get_pins -quiet -of_objects $net] {
-    if {[get_property $other direction] eq "input"} {
+  foreach edge [get_timing_edges -from $pin] {
+    if {[$edge role] eq "wire"} {
       return 1
     }
   }
-  return [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  return 0
 }
 
+# The listing gives each driver on a line of its own, indented by one space, and under each
+# partially annotated driver its loads without a wire, indented by two.
 if {!$no_parasitics} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set counts {}
-  set lists {}
+  set drivers {unannotated {} partial {}}
+  set loads {}
+  set unparsed {}
   set kind ""
+  set driver ""
   foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
       set kind unannotated
       dict set counts $kind $count
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set driver ""
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
       set kind partial
       dict set counts $kind $count
-    } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
-      dict lappend lists $kind $name
-    } elseif {[string trim $line] ne ""} {
-      set kind ""
+      set driver ""
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend drivers $kind $name
+      set driver $name
+    } elseif {$kind eq "partial" && $driver ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      dict lappend loads $driver $name
+    } elseif {$line ne ""} {
+      lappend unparsed $line
     }
   }
+
+  if {[llength $unparsed]} {
+    fault "report_parasitic_annotation: [llength $unparsed] unparsed lines, \"[lindex $unparsed 0]\" first"
+  }
   if {![dict exists $counts unannotated] || ![dict exists $counts partial]} {
-    fault "report_parasitic_annotation: unparsed output"
+    fault "report_parasitic_annotation: no count of unannotated or partially annotated drivers"
   } else {
     foreach kind {unannotated partial} {
-      set listed [expr {[dict exists $lists $kind] ? [dict get $lists $kind] : {}}]
+      set listed [dict get $drivers $kind]
       if {[llength $listed] != [dict get $counts $kind]} {
         fault "report_parasitic_annotation: [dict get $counts $kind] $kind drivers, [llength $listed] listed"
-        continue
       }
-      set missing [lmap name $listed {expr {[loaded $name] ? $name : [continue]}}]
-      if {[llength $missing]} {
-        fault "[llength $missing] $kind drivers of loaded nets, [join [lrange $missing 0 4] {, }] first"
-      } else {
-        say "parasitics: [dict get $counts $kind] $kind drivers, none with a load"
+    }
+
+    set missing [lmap name [dict get $drivers unannotated] {expr {[loaded $name] ? $name : [continue]}}]
+    if {[llength $missing]} {
+      fault "[llength $missing] unannotated drivers of loaded nets, [join [lrange $missing 0 4] {, }] first"
+    } else {
+      say "parasitics: [dict get $counts unannotated] unannotated drivers, none with a load"
+    }
+
+    # a partially annotated driver has a load by definition
+    set partial [dict get $drivers partial]
+    if {[llength $partial]} {
+      set examples {}
+      foreach name [lrange $partial 0 2] {
+        set far [expr {[dict exists $loads $name] ? [dict get $loads $name] : {}}]
+        lappend examples "$name (no wire to [join [lrange $far 0 1] {, }][expr {[llength $far] > 2 ? ", ..." : ""}])"
       }
+      fault "[llength $partial] partially annotated drivers, [join $examples {; }] first"
+    } else {
+      say "parasitics: no partially annotated driver"
     }
   }
 }

@@ -462,3 +462,25 @@ Open items
   run 10: they must be fixed in the floorplan before the top is built again.
 * The chosen leaf of the SRAM branch and the 7% reserve on the vertical layers
   rest on run 10 alone.
+
+Run 13: fixed pins
+------------------
+
+Run 13 is ``make pme_slice-abstract`` after the pins were fixed in the
+floorplan from ``flow/pme_slice/pin_table.tcl``, which holds run 10's pin
+places. With every pin fixed the flow skips its first global placement, so
+``flow/pme_slice/scan.tcl`` places the cells before it orders the chains. The
+global route repeated run 12's figure (setup -10.4 ps, no overflow). The
+detailed route went from 12,674 violations after its first pass to 237 after
+its fourth and to none, and the short beside SRAM 2's pins did not come back.
+The flow's report before the ECO showed setup -5.0 ps and 13 pins over the
+slew limit. The ECO swapped 43 cells to a faster threshold voltage and 13 to a
+slower one, gave 11 drivers a stronger cell, routed 35 nets again with no
+violation left, and its final report shows setup met (worst slack +9.4 ps)
+and no pin over the slew limit. The ECO's own estimate of hold was -1.6 ps at
+one endpoint, which only sign-off can settle.
+
+``make pme_slice-views`` compared the new abstract with the pin table (all
+161 signal pins match) and copied the views into ``views/``. The whole
+``signoff run`` of run 13 has not been run, so its DRC, LVS, electrical,
+slack and mutant checks are open.

@@ -12,7 +12,12 @@ slice per receive antenna and carrier.
 
 ![routed pme_top](runs/pme_top_route_10.png)
 
-The design is **not signed off**. The slice was rebuilt from the frozen RTL
+The design is **not signed off**. Since the pass described below, the slice's
+pins are fixed in its floorplan at the places of run 10's abstract, on which
+the top is routed, and slice run 13 was built with them: it routed with no
+violation after its ECO, met setup and slew in the flow's final report, and its
+views are committed in `views/`. Its whole `signoff run` and the top's merge
+with it have not been run yet. Before that, the slice was rebuilt from the frozen RTL
 (run 12), routed, closed by a scripted ECO on the routed database and
 streamed to GDS with its timing views. Its whole `signoff run`, started at the
 end of this pass, met setup and hold at every corner and passed equivalence,

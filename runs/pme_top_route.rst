@@ -278,19 +278,86 @@ wires; M6 (teal) runs along the middle channel and M7 (grey) over the slices.
 
 .. image:: pme_top_route_10.png
 
+Run 11: slice clocks balanced on the global routes
+--------------------------------------------------
+
+Run 11 was built by ``make pme_top-grt`` from synthesis on a new machine, on
+the views of slice run 13 in ``views/`` (slice insertion 208.9 ps at SS), with
+every slice pin at its place in the pin table. It was stopped in the repair
+after the global route, so it has no routed database.
+
+The tree stage took 21 minutes. The tree balanced the slice pins against the
+stations on placement estimates (two delay stages at the register root, up to
+four behind a slice tap), its setup repair met, and its hold repair found
+2,106 endpoints, inserted 195 buffers and stopped at -104.0 ps
+(``u_arbiter/phase[22]``, RSZ-0064), so the stage ended with a setup skew of
+300.9 ps on ``clk`` and 147.8 ps on ``aclk``. The worst register path after
+the stage runs from the arbiter to combiner 1 across the die through six
+``BUFx6f`` repeaters of the placer (-135.3 ps). Read on the tree stage's
+database with the clock wires at M5 figures, the register clock arrivals
+spread from 614 ps to 849 ps::
+
+    unit                         registers   mean (ps)   min (ps)   max (ps)
+    u_station_0, 1, 4, 5           133-151     680-694        614        758
+    u_station_2, 6                     133     748-755        680        795
+    u_station_3, 7                     133     794-798        691        839
+    east[0..1].u_combiner              877     779-790        620        849
+    u_registers (aclk)               2,996       721          624        766
+    clock gates                        355     641-672        611        712
+
+The global route took 16 minutes of pin access and 48 of routing, with 20
+extra rounds, and ended without overflow (983,905 um; M2 28.9%, M4 24.9%,
+M6 13.6%). On the global routes, every slice pin came later than its station
+less the slice insertion, by 19.7 ps (slice 7) to 164.9 ps (slice 0), where
+the tree stage had them within 12 ps. Which of the two trees moved against
+its placement estimate was not measured.
+
+The new global-route hook (``flow/pme_top/grt_post.tcl``) balances them
+again. Its first version removed delay stages in front of the late slices and
+destroyed the emptied nets with ``odb::dbNet_destroy``; the estimator kept the
+destroyed nets among its invalid parasitics, and the next ``repair_design``
+stopped the stage with EST-0104 after 67 minutes. Four of the late slices had
+no stage to remove in any case. The hook now only adds stages, by
+``insert_buffer``: it delays the register trees of ``clk`` and ``aclk``
+together at their roots until the latest slice pin meets its station, and
+then delays each early slice pin on its own. In run 11 it put ten stages at
+the roots (about 165 ps) and left every slice pin within -17.6 ps to +5.3 ps
+of its target::
+
+    slice pin against target     before     after
+    u_slice_0                    +164.9      -2.6
+    u_slice_1                    +132.5      +5.3
+    u_slice_2                     +70.2      -8.2
+    u_slice_3                     +44.4      -7.6
+    u_slice_4                    +163.7      -3.9
+    u_slice_5                    +108.6     -17.6
+    u_slice_6                     +50.2      -2.7
+    u_slice_7                     +19.7      -6.0
+
+Slew repair with 20% margin then found 298 violations and inserted 407
+buffers. Setup on the global routes after both was -532.1 ps on 1,540
+endpoints (TNS -361.5 ns), worst into the report and peak registers of
+combiner 1 and at the enables of its clock gates. The setup repair that
+followed reached -483.6 ps (TNS -298.1 ns, still 1,540 endpoints) after 50
+minutes, with its worst endpoint at ``east[1].u_combiner/window[3].u_stamp``'s
+clock gate enable throughout, and was stopped. That slack is decided by the
+skew between the combiner's registers and its clock gates, which repair
+cannot change, so the setup repair is taken out of the hook, and the route
+was not started.
+
 Open items
 ----------
 
 * The register trees of the top need their own structure (a trunk along the
   middle channel and balanced branches into the strips), and the gated
-  subtrees need balancing against the free ones.
+  subtrees need balancing against the free ones: after run 11's balance the
+  combiners' clock gates decide setup at -483.6 ps.
 * The arbiter's job-window, finished-job and pass-finished signals cross the
   die in one cycle and miss setup by up to 157 ps after repair; they need a
   station of their own in the RTL.
-* The repair after the global route is skipped in this pass.
-* Detailed routing to the end, the GDS and the whole sign-off run of the top.
-* The slice's pins must be fixed in its floorplan, and the top built again on
-  the views of the slice that its GDS merges.
+* Hold repair of the top's own registers stops at -104 ps in the tree stage.
+* Detailed routing to the end, the GDS and the whole sign-off run of a top
+  built on the fixed slice pins (run 11 stopped at the global route).
 
 Run 8 as placed: the cells of the west strip, the channels and the east strip
 around the eight slices.

@@ -89,8 +89,9 @@ export CTS_CLUSTER_DIAMETER = 25
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
-# the repair after the global route fixed setup in 25 minutes but repaired hold at 13 endpoints
-# a minute with 1,812 to go (run 8), so this pass routes with the timing of the tree stage
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
+# the stock repair after the global route repaired hold at 13 endpoints a minute on run 8's
+# unbalanced tree, so the hook balances the slice clocks and repairs slew only
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route

@@ -232,6 +232,51 @@ proc upsize_along {} {
   return [dict values $resized]
 }
 
+# hold at macro inputs
+# a flop that drives a macro pin directly has no slower twin (no SDF cell is swapped), so an endpoint
+# there that still misses the hold margin gets a buffer of its own in front of the pin, as long as
+# the path keeps 5 ps of setup. A buffer takes load off the driver, which then reaches the net's
+# other macro pins earlier: in slice run 15 the second SRAM's pin on such a net missed by 1.5 ps at
+# sign-off. The search therefore runs again until no macro pin is left under the margin.
+proc hold_buffers {margin cell} {
+  set added {}
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [lsearch -exact $added [$driver getInst]] < 0} {
+          lappend pins $pin
+        }
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+
+    # the paths are read before the first buffer goes in, since a netlist change frees them
+    foreach pin $pins {
+      set name eco_hold_[llength $added]
+      set term [sta::sta_to_db_pin $pin]
+      lassign [$term getAvgXY] found x y
+      set before [get_property $pin slack_min]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set buffer [[[$term getNet] getFirstOutput] getInst]
+      puts [format "eco: hold buffer %s at %s, hold slack %.1f ps before, %.1f ps after, setup %.1f ps" \
+        [$buffer getName] [get_full_name $pin] $before [get_property $pin slack_min] [get_property $pin slack_max]]
+      if {[get_property $pin slack_max] < 5.0} {
+        error "eco: the hold buffer at [get_full_name $pin] takes its setup slack under 5 ps"
+      }
+      lappend added $buffer
+    }
+  }
+  puts "eco: [llength $added] hold buffers at macro inputs in $round rounds"
+  return $added
+}
+
 # placement and wires of the resized cells
 # a stronger cell is wider, so the resized cells are legalized with every other cell held, and only
 # the nets on their pins are routed again, from new global routes

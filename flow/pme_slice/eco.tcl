@@ -34,6 +34,11 @@ lappend resized {*}[upsize_along]
 swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup after the slew repair"
 swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max "to a slower threshold voltage for hold after the slew repair"
 
+# hold at the SRAM inputs
+# run 13's ECO left hold at -1.6 ps at SRAM 2's write data, which sign-off read as -1.7 ps at FF on
+# 7 pins, all driven straight from their flops
+lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
+
 report_wns
 report_tns
 report_worst_slack -min

@@ -70,7 +70,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j4 -O ci` (19 to 23 minutes in dry runs from a clean clone): the function checks of both levels
+runs `make -j4 -O ci` (25 minutes, 1,501 s, in the CI run of the last landing): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, and `signoff run --early` on the placed slice and on the top,

@@ -484,3 +484,69 @@ one endpoint, which only sign-off can settle.
 161 signal pins match) and copied the views into ``views/``. The whole
 ``signoff run`` of run 13 has not been run, so its DRC, LVS, electrical,
 slack and mutant checks are open.
+
+Run 14: run 13 again on a new machine
+-------------------------------------
+
+Run 14 is ``make pme_slice-abstract`` from an empty build folder on a new
+machine, with the flow of run 13. It repeated run 13 exactly: 12,674
+violations after the first pass of detailed routing, the same ECO (43 cells
+to a faster threshold voltage, 13 to a slower one, 11 drivers resized, 35 nets
+routed again, no violation), worst setup slack +9.4 ps in the final report,
+and views identical to those of run 13 in ``views/``.
+
+Its ``signoff run`` passed lock, size, structure, design, grid, placement,
+lvs, equiv, parasitics, corners, crossings, exceptions, clocks, constrained,
+sdc, bench, macros and gatesim. Two groups failed::
+
+    FAIL electrical   nothing fails under the pending row pme_slice:electrical: remove the row
+    FAIL slack        hold/func/FF: -0.001713 ns, u_buffer/write_data[0][70]$_DFFE_PP_/QN to
+                      u_buffer/g_ram[2].u_sram/u_ram/wd_in[70]; 7 of 7790 endpoints miss, by 0.005241 ns in all
+
+The run was stopped there, before DRC, routing, mutants, coverage, power and
+IR, to rebuild the slice with the hold repair below. The stale pending row
+for the slew limit is removed.
+
+Run 15: hold buffers at the SRAM inputs
+---------------------------------------
+
+The seven pins that miss hold are SRAM write-data inputs driven straight from
+their flops. The ECO swaps no scan flop, so no threshold-voltage swap could
+reach them. ``hold_buffers`` in ``flow/common/eco.tcl`` now puts a
+``BUFx2_ASAP7_75t_R`` in front of every SRAM input whose hold slack in the
+ECO's own timing is under 5 ps, provided the path keeps 5 ps of setup, and
+the new cells are legalized and routed with the resized ones. Run 15
+(``make pme_slice-abstract``, ECO stage onwards) inserted 58 such buffers,
+the worst of them taking hold from -6.6 ps to +2.5 ps, with at least 625 ps
+of setup left on every one. The ECO routed 70 nets again, and its router
+ended with no violation. The final report shows setup met (worst slack
++9.7 ps) and no pin over the slew limit. The abstract is unchanged, and the
+register clock insertion is 209.0 ps at SS and 134.0 ps at FF (208.9 ps and
+133.9 ps in run 13).
+
+Run 15's ``signoff run`` passed lock, size, structure, design, placement,
+equiv, lvs, crossings, grid, macros, parasitics, corners, bench, exceptions,
+constrained, clocks, sdc, power, coverage, gatesim, routing, rtl and ir, and
+``scripts/scan_shift.sh`` passed on its routed netlist (four chains, 258 shift
+and 3,634 capture bits, no mismatch). Hold at FF still failed, now by 1.5 ps
+at 11 other SRAM pins::
+
+    hold/func/FF: -0.001477 ns, u_buffer/write_data[0][27]$_DFFE_PP_/QN to
+                  u_buffer/g_ram[3].u_sram/u_ram/wd_in[27]; 11 of 7790 endpoints miss
+
+Each of these pins shares its net with the same bit of the other SRAM, which
+got a buffer of its own. That buffer took load off the common driver, so the
+pin that was left reached its SRAM earlier. ``hold_buffers`` now searches
+again after each round of buffers until no macro pin is left under the
+margin.
+
+Run 16: hold buffers in two rounds
+----------------------------------
+
+Run 16 repeated run 15 up to the ECO, whose hold repair now put 58 buffers
+in its first round and 11 in its second (69 in all), leaving the ECO's own
+worst hold slack at +0.01 ps.
+Its router then held 16 violations from its fourth pass on, where run 15's
+went to none, and this pass ended before it did, so run 16 has no final
+database, views or sign-off run. ``views/`` still holds the views of run 13,
+on which the top of run 11 was built.

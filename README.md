@@ -10,28 +10,22 @@ slice per receive antenna and carrier.
 
 ![routed pme_slice](runs/pme_slice_route_10.png)
 
-![routed pme_top](runs/pme_top_route_10.png)
+![routed pme_top, run 10](runs/pme_top_route_10.png)
 
-The design is **not signed off**. Since the pass described below, the slice's
-pins are fixed in its floorplan at the places of run 10's abstract, on which
-the top is routed, and slice run 13 was built with them: it routed with no
-violation after its ECO, met setup and slew in the flow's final report, and its
-views are committed in `views/`. Its whole `signoff run` and the top's merge
-with it have not been run yet. Before that, the slice was rebuilt from the frozen RTL
-(run 12), routed, closed by a scripted ECO on the routed database and
-streamed to GDS with its timing views. Its whole `signoff run`, started at the
-end of this pass, met setup and hold at every corner and passed equivalence,
-the bench, gate-level simulation, coverage, power and static IR, but its
-routing and LVS checks fail on one short on M3 beside SRAM 2, and its DRC,
-electrical and mutant checks had not ended when the pass ended. The last complete whole run
-of the slice is that of run 10, from before the RTL freeze. The top (run 10)
-is routed after one pass of detailed routing, which left 61,808 violations,
-finished and merged to GDS with slice run 12; it misses setup by 358.6 ps and
-hold by 157.5 ps at sign-off, and its LVS finds 2,130 shorts and 415 open
-nets, the opens at slice pins: run 10 was built on the views of slice run 10,
-and run 12 has 98 of its 163 pins elsewhere, so the slice's pins must be fixed
-and the top built again. Every open item is listed in `signoff/pending` with
-its figure.
+The design is **not signed off**. The slice's pins are fixed in its floorplan
+at the places of run 10's abstract. Slice run 15, built with them and closed
+by a scripted ECO on the routed database, passes every group of its whole
+`signoff run` (DRC, LVS, routing, IR, mutants among them) except hold at FF,
+which misses by 1.5 ps at 11 SRAM write-data pins. The ECO now repairs those
+pins as well (run 16), but that run had not finished routing when this pass
+ended, and `views/` still holds the views of run 13, whose layout run 14
+repeated. The top has no routed database on these pins: run 11 balanced the
+slice clocks against the stations again on its global routes, but setup there
+is -532.1 ps, decided by the skew between the combiners' registers and their
+clock gates, and the run was stopped before detailed routing. The last routed
+top (run 10) was built on the slice's earlier pins on another machine and no
+longer exists. Every open item is listed in `signoff/pending` with its
+figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -42,9 +36,9 @@ Figures come from the runs named; CI figures from the last landing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | met at SS, TT and FF, setup and hold, in both modes | slice run 12 after its ECO, `signoff run` slack check |
-| clock, pme_top | as above | setup -358.6 ps at SS (1,427 endpoints), hold -157.5 ps at FF (1,387 endpoints) (open); -462.3 ps at global route | top run 10, `signoff run` slack check |
-| slew, every pin | at most 320 ps | slice 89 pins over at SS, worst 517 ps (open); top 324 pins over in the flow's final report (open) | slice run 10 sign-off after the second ECO; top run 10 |
+| clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup met at SS, TT and FF in both modes (worst +9.7 ps); hold at FF -1.5 ps at 11 SRAM write-data pins (open) | slice run 15 after its ECO, `signoff run` |
+| clock, pme_top | as above | -532.1 ps at global route on 1,540 endpoints after the slice clocks were balanced (open); last routed top: setup -358.6 ps at SS, hold -157.5 ps at FF | top run 11 at global route; top run 10, `signoff run` slack check |
+| slew, every pin | at most 320 ps | slice none over at SS, TT and FF; top 324 pins over in the flow's final report (open) | slice run 15, `signoff run` electrical check; top run 10 |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices, on RTL and on the synthesized netlists | `make latency` on RTL; `scripts/latency_netlists.sh synth` on top run 10 and slice run 12 |
 | report latency, west-most slice to report pins | at most 5 | 5, on RTL and on the synthesized netlists | as above |
@@ -53,10 +47,10 @@ Figures come from the runs named; CI figures from the last landing.
 | slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 52.6% routed | `make check-targets` on slice run 12 after its ECO (run 10 alike) |
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um (3.17), channels 11.95 um and 11.88 um, every floorplan item met | `make check-targets` on top run 10 |
 | SLVT share | at most 28% | slice 2.7% routed, top 0.5% routed, whole design 2.4% (8,825 of 365,358 cells) | `make check-targets` on slice run 12 after its ECO and top run 10 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.86% VDD, 0.85% VSS, fed at the top's 8.64 um M6 straps; top not run | run 10 sign-off after the second ECO |
-| slice DRC, LVS, routing | no marker beyond a stock block's | run 10 passed; run 12: one short on M3 fails routing and LVS, DRC not reached (open) | `signoff run` on runs 10 and 12 |
+| static IR drop | 1.0% slice, 2.0% top | slice worst 3.92 mV on VDD and 4.75 mV on VSS (0.56% and 0.68% of 0.7 V), fed at the top's 8.64 um M6 straps; top not run | slice run 15, `signoff run` ir check |
+| slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 15, `signoff run` |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
-| mutants | 85% of 30, 70% of 20 in control | slice passed; top 26 of 30 and 17 of 20 | `signoff run --only mutants` (slice in its whole run) |
+| mutants | 85% of 30, 70% of 20 in control | slice passed; top 26 of 30 and 17 of 20 | `signoff run --only mutants` (slice in the whole run of run 15) |
 | bus plan | every bus within its bound | every bus within its bound: ingress 4 cycles into every slice, lag streams 5, from the routed top | `make bus-plan` on run 10, runs/pme_top_bus_plan.rst |
 
 ## Tools

@@ -155,6 +155,14 @@ pme_slice-picture: pme_slice-place
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PME_SLICE_RESULTS)/3_place.def \
 		PICTURE_PNG=$(PME_SLICE_WORK)/pme_slice_placed.png klayout -zz -r $(PME_ROOT)/flow/pme_slice/picture.py
 
+# the routed slice after its ECO, without rebuilding anything
+.PHONY: pme_slice-picture-routed
+pme_slice-picture-routed:
+	$(PME_SLICE_ORFS) run RUN_SCRIPT=$(PME_ROOT)/flow/pme_slice/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+		PICTURE_ODB=$(PME_SLICE_ECO)/6_final.odb PICTURE_DEF=$(PME_SLICE_WORK)/pme_slice_routed.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PME_SLICE_WORK)/pme_slice_routed.def PICTURE_ROUTED=1 \
+		PICTURE_PNG=$(PME_SLICE_WORK)/pme_slice_routed.png klayout -zz -r $(PME_ROOT)/flow/pme_slice/picture.py
+
 # the floorplan check on the final slice, without rebuilding anything
 .PHONY: pme_slice-check-final
 pme_slice-check-final:

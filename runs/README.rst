@@ -171,3 +171,30 @@ global-route overflow, where global routing ran.
      - 0 (10% reserve, 14 extra rounds)
      - 61,808 after the one pass
      - 808.2 x 254.6 um, on slice run 10's views
+   * - `pme_slice runs 13 and 14 <pme_slice_route.rst>`_
+     - pme_slice
+     - GDS and views after the ECO; run 14's sign-off run stopped before DRC
+     - -10.4 at global route, -5.0 routed, +9.4 after the ECO
+     - 0 after the ECO
+     - -1.7 at FF in sign-off (7 SRAM pins)
+     - 0
+     - 12,674 after the first pass, 0 after the route and the ECO
+     - pins fixed from the pin table; run 14 repeated run 13 exactly
+   * - `pme_slice run 15 <pme_slice_route.rst>`_
+     - pme_slice
+     - GDS and whole sign-off run, recorded
+     - +9.7
+     - 0
+     - -1.5 at FF (11 SRAM pins)
+     - 0
+     - 0 after the ECO; sign-off DRC, LVS and routing passed
+     - 58 hold buffers at SRAM inputs; no slew pin over; drop 0.68%
+   * - `pme_top run 11 <pme_top_route.rst>`_
+     - pme_top
+     - global route, stopped in the setup repair after it
+     - -135.3 register to register after the tree, -532.1 at global route after the balance, -483.6 after 50 minutes of repair
+     - -361,489 at global route after the balance
+     - hold repair in the tree stage stopped at -104.0 (195 buffers)
+     - 0 (10% reserve, 20 extra rounds)
+     -
+     - 808.2 x 254.6 um, on slice run 13's views

@@ -540,6 +540,12 @@ pin that was left reached its SRAM earlier. ``hold_buffers`` now searches
 again after each round of buffers until no macro pin is left under the
 margin.
 
+Run 15 after its ECO (``make pme_slice-picture-routed``): cell and SRAM
+outlines in blue, M2, M3 and M4 signal wires in green, ochre and violet, and
+the M5 straps in red.
+
+.. image:: pme_slice_route_15.png
+
 Run 16: hold buffers in two rounds
 ----------------------------------
 

@@ -8,7 +8,7 @@ is built in ASAP7 at 983.04 MHz as one top level, `pme_top`, holding eight
 copies of one hardened partition, `pme_slice` (four 256 x 128 SRAMs each), one
 slice per receive antenna and carrier.
 
-![routed pme_slice](runs/pme_slice_route_10.png)
+![routed pme_slice, run 15](runs/pme_slice_route_15.png)
 
 ![routed pme_top, run 10](runs/pme_top_route_10.png)
 

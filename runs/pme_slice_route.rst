@@ -552,7 +552,22 @@ Run 16: hold buffers in two rounds
 Run 16 repeated run 15 up to the ECO, whose hold repair now put 58 buffers
 in its first round and 11 in its second (69 in all), leaving the ECO's own
 worst hold slack at +0.01 ps.
-Its router then held 16 violations from its fourth pass on, where run 15's
-went to none, and this pass ended before it did, so run 16 has no final
-database, views or sign-off run. ``views/`` still holds the views of run 13,
-on which the top of run 11 was built.
+Its router went from 449 violations after its first pass to 16 after its
+fourth, held them for two passes and ended with none after its seventh. The
+final report shows setup met (worst slack +9.7 ps), and the register clock
+insertion stays at 209.0 ps at SS. ``views/`` still holds the views of run 13,
+on which the top of run 11 was built, because run 16 ended too late in this
+pass for the landing checks to run again on new views.
+
+Run 16's ``signoff run`` (``-D slice_work`` on its own build folder) was still
+running when this pass ended. By then it had passed lock, size, structure,
+design, placement, grid, lvs, equiv, crossings, electrical, parasitics,
+corners and power, and its slack check left one miss, on a scan path, where
+the SRAM pins now pass::
+
+    hold/func/FF: -0.000774 ns, u_correlator/u_power/lag_data_q[45]$_DFF_P_/QN to
+                  rst_n_q$_DFF_P_/SI; 1 of 7790 endpoints miss
+
+The ECO swaps no scan flop, and this path runs from one scan flop's output
+straight into the next one's scan input, so it needs a hold buffer of its own
+as well, or a chain order that does not join these two flops.

@@ -559,11 +559,10 @@ insertion stays at 209.0 ps at SS. ``views/`` still holds the views of run 13,
 on which the top of run 11 was built, because run 16 ended too late in this
 pass for the landing checks to run again on new views.
 
-Run 16's ``signoff run`` (``-D slice_work`` on its own build folder) was still
-running when this pass ended. By then it had passed lock, size, structure,
-design, placement, grid, lvs, equiv, crossings, electrical, parasitics,
-corners and power, and its slack check left one miss, on a scan path, where
-the SRAM pins now pass::
+Run 16's whole ``signoff run`` (``-D slice_work`` on its own build folder,
+recorded) passed 27 groups, DRC, LVS, routing, electrical, IR and mutants
+among them, and failed only slack, with one miss on a scan path, where the
+SRAM pins now pass::
 
     hold/func/FF: -0.000774 ns, u_correlator/u_power/lag_data_q[45]$_DFF_P_/QN to
                   rst_n_q$_DFF_P_/SI; 1 of 7790 endpoints miss

@@ -17,8 +17,8 @@ at the places of run 10's abstract. Slice run 15, built with them and closed
 by a scripted ECO on the routed database, passes every group of its whole
 `signoff run` (DRC, LVS, routing, IR, mutants among them) except hold at FF,
 which misses by 1.5 ps at 11 SRAM write-data pins. The ECO now repairs those
-pins as well (run 16, routed clean), and the unfinished sign-off run of run 16
-then left one hold miss of 0.8 ps at FF on a scan input. `views/` still holds
+pins as well (run 16, routed clean), and the whole sign-off run of run 16
+passes every group but slack, with one hold miss of 0.8 ps at FF on a scan input. `views/` still holds
 the views of run 13, whose layout run 14 repeated. The top has no routed database on these pins: run 11 balanced the
 slice clocks against the stations again on its global routes, but setup there
 is -532.1 ps, decided by the skew between the combiners' registers and their

@@ -232,12 +232,13 @@ proc upsize_along {} {
   return [dict values $resized]
 }
 
-# hold at macro inputs
+# hold at macro and scan-data inputs
 # a flop that drives a macro pin directly has no slower twin (no SDF cell is swapped), so an endpoint
 # there that still misses the hold margin gets a buffer of its own in front of the pin, as long as
 # the path keeps 5 ps of setup. A buffer takes load off the driver, which then reaches the net's
 # other macro pins earlier: in slice run 15 the second SRAM's pin on such a net missed by 1.5 ps at
-# sign-off. The search therefore runs again until no macro pin is left under the margin.
+# sign-off. The search therefore runs again until no macro pin is left under the margin. The
+# scan-data input of a scan flop is treated the same way, since the swaps leave SDF cells alone.
 proc hold_buffers {margin cell} {
   set added {}
   for {set round 0} {$round < 4} {incr round} {
@@ -245,7 +246,14 @@ proc hold_buffers {margin cell} {
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
       set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+      if {$inst eq "NULL" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      # macro inputs, and the scan-data inputs of scan flops, which the threshold-voltage swaps
+      # leave alone (slice run 16 missed hold at FF by 0.8 ps at one)
+      set macro [[$inst getMaster] isBlock]
+      set scan [expr {[string match SDF* [[$inst getMaster] getName]] && [get_property $pin lib_pin_name] eq "SI"}]
+      if {$macro || $scan} {
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
         if {$driver eq "NULL" || [lsearch -exact $added [$driver getInst]] < 0} {
           lappend pins $pin
@@ -273,7 +281,7 @@ proc hold_buffers {margin cell} {
       lappend added $buffer
     }
   }
-  puts "eco: [llength $added] hold buffers at macro inputs in $round rounds"
+  puts "eco: [llength $added] hold buffers at macro and scan-data inputs in $round rounds"
   return $added
 }
 

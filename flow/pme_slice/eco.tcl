@@ -34,9 +34,9 @@ lappend resized {*}[upsize_along]
 swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup after the slew repair"
 swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max "to a slower threshold voltage for hold after the slew repair"
 
-# hold at the SRAM inputs
+# hold at the SRAM inputs and the scan-data inputs
 # run 13's ECO left hold at -1.6 ps at SRAM 2's write data, which sign-off read as -1.7 ps at FF on
-# 7 pins, all driven straight from their flops
+# 7 pins, all driven straight from their flops; run 16's left one scan input at -0.8 ps
 lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
 
 report_wns

@@ -189,6 +189,24 @@ global-route overflow, where global routing ran.
      - 0
      - 0 after the ECO; sign-off DRC, LVS and routing passed
      - 58 hold buffers at SRAM inputs; no slew pin over; drop 0.68%
+   * - `pme_slice run 16 <pme_slice_route.rst>`_
+     - pme_slice
+     - GDS and whole sign-off run, recorded
+     - +9.7
+     - 0
+     - -0.8 at FF (one scan input)
+     - 0
+     - 0 after the ECO; sign-off DRC, LVS and routing passed
+     - 69 hold buffers at SRAM inputs in two rounds
+   * - `pme_slice run 17 <pme_slice_route.rst>`_
+     - pme_slice
+     - GDS, views and whole sign-off run, recorded: SIGNOFF PASS
+     - +9.9
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 after the ECO; sign-off DRC, LVS and routing passed
+     - 71 hold buffers (69 SRAM pins, 2 scan inputs); drop 0.68%; views/ from this run
    * - `pme_top run 11 <pme_top_route.rst>`_
      - pme_top
      - global route, stopped in the setup repair after it

@@ -570,3 +570,38 @@ SRAM pins now pass::
 The ECO swaps no scan flop, and this path runs from one scan flop's output
 straight into the next one's scan input, so it needs a hold buffer of its own
 as well, or a chain order that does not join these two flops.
+
+Run 17: hold buffers at scan-data inputs
+----------------------------------------
+
+Run 17 repeated run 16 up to the ECO (its build folder started as a copy of
+run 16's, and the stages before the ECO were up to date by their content
+stamps). The ECO's hold step now takes the scan-data input of a scan flop as
+well as a macro input. It put 71 buffers in two rounds: 69 at SRAM pins, as in
+run 16, and two at scan inputs (``rst_n_q`` SI at 0.0 ps and
+``u_replay/pass_last_pass`` SI at 4.5 ps before the buffer, 17.6 and 15.3 ps
+after). The ECO's own worst slack after the step was 0.00 ps setup and
++2.39 ps hold. Its router went from 469 violations after the first pass to 21
+after the third and to none after the sixth.
+
+Run 17's whole ``signoff run`` (``-D slice_work`` on its own build folder,
+recorded in ``runs/signoff.csv``) ended in SIGNOFF PASS, with 28 groups passed
+and the rest not applicable. Excerpt of its slack and IR items::
+
+    setup/func/SS   0.00988 ns  u_correlator/exponent[0][21] QN to
+                                u_correlator/g_lag[0].u_lag/accumulator_q[33] D
+    hold/func/FF    0.004433 ns u_buffer/write_data[0][106] QN to
+                                u_buffer/g_ram[2].u_sram/u_ram/wd_in[106]
+    hold/func/SS    0.013823 ns scan_in[0] to u_correlator/g_lag[1].u_lag/table_index[0] SI
+    output_hold/func/FF 0.022831 ns u_correlator/u_power/lag_data_q[1] QN to lag_data[1]
+    drop/VDD        0.56014 %   3.92 mV at u_replay/_1651_
+    drop/VSS        0.67857 %   4.75 mV at clkbuf_leaf_7_u_correlator/lag_clk[1]
+
+DRC ran on 44 of the die's 216 windows, as the command samples them. The
+register clock insertion is 209.0 ps at SS, 160.5 at TT and 134.0 at FF, and
+the abstract LEF is the same as run 13's, so the top's pins and blockages do
+not move. ``views/`` now holds run 17's views (``make pme_slice-views``).
+
+Run 17, routed, after the ECO:
+
+.. image:: pme_slice_route_17.png

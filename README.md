@@ -8,18 +8,15 @@ is built in ASAP7 at 983.04 MHz as one top level, `pme_top`, holding eight
 copies of one hardened partition, `pme_slice` (four 256 x 128 SRAMs each), one
 slice per receive antenna and carrier.
 
-![routed pme_slice, run 15](runs/pme_slice_route_15.png)
+![routed pme_slice, run 17](runs/pme_slice_route_17.png)
 
 ![routed pme_top, run 10](runs/pme_top_route_10.png)
 
-The design is **not signed off**. The slice's pins are fixed in its floorplan
-at the places of run 10's abstract. Slice run 15, built with them and closed
-by a scripted ECO on the routed database, passes every group of its whole
-`signoff run` (DRC, LVS, routing, IR, mutants among them) except hold at FF,
-which misses by 1.5 ps at 11 SRAM write-data pins. The ECO now repairs those
-pins as well (run 16, routed clean), and the whole sign-off run of run 16
-passes every group but slack, with one hold miss of 0.8 ps at FF on a scan input. `views/` still holds
-the views of run 13, whose layout run 14 repeated. The top has no routed database on these pins: run 11 balanced the
+The design is **not signed off** as a whole. The slice is: its pins are fixed
+in its floorplan at the places of run 10's abstract, and slice run 17, built
+with them and closed by a scripted ECO on the routed database (threshold-voltage
+swaps, slew repair and hold buffers at SRAM and scan-data inputs), ends its
+whole `signoff run` in SIGNOFF PASS. `views/` holds run 17's views. The top has no routed database on these pins: run 11 balanced the
 slice clocks against the stations again on its global routes, but setup there
 is -532.1 ps, decided by the skew between the combiners' registers and their
 clock gates, and the run was stopped before detailed routing. The last routed
@@ -36,9 +33,9 @@ Figures come from the runs named; CI figures from the last landing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup met at SS, TT and FF in both modes (worst +9.7 ps); hold at FF -1.5 ps at 11 SRAM write-data pins (open) | slice run 15 after its ECO, `signoff run` |
+| clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup met at SS, TT and FF in both modes (worst +9.9 ps at SS); hold met (worst +4.4 ps at FF) | slice run 17 after its ECO, whole `signoff run` (SIGNOFF PASS) |
 | clock, pme_top | as above | -532.1 ps at global route on 1,540 endpoints after the slice clocks were balanced (open); last routed top: setup -358.6 ps at SS, hold -157.5 ps at FF | top run 11 at global route; top run 10, `signoff run` slack check |
-| slew, every pin | at most 320 ps | slice none over at SS, TT and FF; top 324 pins over in the flow's final report (open) | slice run 15, `signoff run` electrical check; top run 10 |
+| slew, every pin | at most 320 ps | slice none over at SS, TT and FF; top 324 pins over in the flow's final report (open) | slice run 17, `signoff run` electrical check; top run 10 |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices, on RTL and on the synthesized netlists | `make latency` on RTL; `scripts/latency_netlists.sh synth` on top run 10 and slice run 12 |
 | report latency, west-most slice to report pins | at most 5 | 5, on RTL and on the synthesized netlists | as above |
@@ -47,10 +44,10 @@ Figures come from the runs named; CI figures from the last landing.
 | slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 52.6% routed | `make check-targets` on slice run 12 after its ECO (run 10 alike) |
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um (3.17), channels 11.95 um and 11.88 um, every floorplan item met | `make check-targets` on top run 10 |
 | SLVT share | at most 28% | slice 2.7% routed, top 0.5% routed, whole design 2.4% (8,825 of 365,358 cells) | `make check-targets` on slice run 12 after its ECO and top run 10 |
-| static IR drop | 1.0% slice, 2.0% top | slice worst 3.92 mV on VDD and 4.75 mV on VSS (0.56% and 0.68% of 0.7 V), fed at the top's 8.64 um M6 straps; top not run | slice run 15, `signoff run` ir check |
-| slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 15, `signoff run` |
+| static IR drop | 1.0% slice, 2.0% top | slice worst 3.92 mV on VDD and 4.75 mV on VSS (0.56% and 0.68% of 0.7 V), fed at the top's 8.64 um M6 straps; top not run | slice run 17, `signoff run` ir check |
+| slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 17, `signoff run` |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
-| mutants | 85% of 30, 70% of 20 in control | slice passed; top 26 of 30 and 17 of 20 | `signoff run --only mutants` (slice in the whole run of run 15) |
+| mutants | 85% of 30, 70% of 20 in control | slice passed; top 26 of 30 and 17 of 20 | `signoff run --only mutants` (slice in the whole run of run 17) |
 | bus plan | every bus within its bound | every bus within its bound: ingress 4 cycles into every slice, lag streams 5, from the routed top | `make bus-plan` on run 10, runs/pme_top_bus_plan.rst |
 
 ## Tools

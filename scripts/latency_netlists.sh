@@ -77,7 +77,13 @@ write_list() {
   grep -qE '^\s*wire cap_valid_q;' "$work/netlists/$slice.v" ||
     { echo "latency_netlists: $slice has no net cap_valid_q"; return 1; }
   cat "$work/netlists/$top.v" "$work/netlists/$slice.v" | grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w+' | sort -u |
-    awk '{ print "module " $1 "; endmodule" }' > "$work/$pair/physical.v"
+    awk '{ print "module " $1 "; endmodule" }' > "$work/$pair/physical.v.new"
+  # an unchanged file keeps its time stamp, so that the build of the pair is kept
+  if cmp -s "$work/$pair/physical.v.new" "$work/$pair/physical.v"; then
+    rm "$work/$pair/physical.v.new"
+  else
+    mv "$work/$pair/physical.v.new" "$work/$pair/physical.v"
+  fi
 
   {
     echo "# $pair: $top with $slice"

@@ -349,17 +349,137 @@ Open items
 ----------
 
 * The register trees of the top need their own structure (a trunk along the
-  middle channel and balanced branches into the strips), and the gated
-  subtrees need balancing against the free ones: after run 11's balance the
-  combiners' clock gates decide setup at -483.6 ps.
+  middle channel and balanced branches into the strips, the gated subtrees
+  balanced against the free ones): in run 12 they reach the registers after
+  672 to 1,327 ps at SS, and the ten root stages of the global-route balance
+  are part of that. The port budgets of the flow's SDC should be set again
+  after the balance.
+* The west strip holds three quarters of the router's markers after its
+  first pass; it needs more room or fewer cells (the register file, the
+  arbiter and the stations) before detailed routing can converge.
 * The arbiter's job-window, finished-job and pass-finished signals cross the
-  die in one cycle and miss setup by up to 157 ps after repair; they need a
-  station of their own in the RTL.
-* Hold repair of the top's own registers stops at -104 ps in the tree stage.
-* Detailed routing to the end, the GDS and the whole sign-off run of a top
-  built on the fixed slice pins (run 11 stopped at the global route).
+  die in one cycle; they need a station of their own in the RTL.
+* Hold: the tree stage's repair stops at -104 ps, and sign-off reads
+  -351.4 ps at SS after the balance.
+* Detailed routing to convergence, then DRC, LVS and routing in the whole
+  sign-off run; the latency pair with the routed top.
 
 Run 8 as placed: the cells of the west strip, the channels and the east strip
 around the eight slices.
 
 .. image:: pme_top_place_8.png
+
+Run 12: the first routed top on the fixed slice pins
+----------------------------------------------------
+
+Run 12 continued run 11's build from its tree-stage database (``make
+pme_top-route PME_TOP_SLICE_TARGET= PME_TOP_SLICE_DIR=$PWD/views``, with the
+views of slice run 13 in ``views/`` at that time, so every stage up to the
+tree was up to date by its content stamp). The global route and its hook
+repeated run 11 exactly: no overflow after the extra rounds (983,905 um), ten
+delay stages at the register-tree roots, every slice pin within -17.6 to
++5.3 ps of its target, 407 slew buffers, and setup -532.12 ps on the global
+routes (the same figure as run 11). Without setup repair in the hook, the
+global-route stage took 105 minutes.
+
+Detailed routing ran its single pass on twelve threads in 115 minutes (peak
+20.8 GB) and left 59,064 violations. By the router's report (which stops at
+10,000 markers of a type), three quarters of the listed markers lie in the
+40 um west strip, which holds the register file, the arbiter and the ingress
+stations; the rest lie mostly in the row channel between the slice rows and
+in the east strip, and 180 over the slices and in the column channels::
+
+    region               listed markers    layer    listed markers
+    west strip                 33,727      M2             17,547
+    row channel                 7,744      M3             14,762
+    east strip                  3,370      M4              6,949
+    over the slices               180      M5              1,939
+
+    Short 10,000 (capped), Lef58EolKeepOut 10,000 (capped), Recheck 9,021,
+    Metal Spacing 8,131, Lef58SpacingEndOfLine 4,946, Lef58CutSpacingTable 2,400,
+    Cut Short 520, Corner Spacing 2, Cut Spacing 1
+
+The final stage (``make pme_top-final`` with ``PME_TOP_SLICE_GDS`` set to
+slice run 17's GDS, run on the same views as the stages before it) took
+about 13 minutes and merged the slices into the GDS. Slice run 17's abstract LEF is the
+same file as run 13's, so the top's pins and blockages match the merged
+slice; its timing views differ from run 13's by a few picoseconds, and the
+sign-off and flat timing below read run 17's. The flow's final report, on the
+extracted parasitics with run 13's slice views: setup WNS -485.4 ps, TNS
+-379.6 ns.
+
+``make flat-timing`` on the final top and slice run 17 (each slice by its
+own SPEF; 652 unannotated drivers, none with a load)::
+
+    mode/corner  group  setup WNS (ps)  endpoints  hold WNS (ps)  endpoints
+    func SS      clk          -485.4        1,659         -351.4      1,346
+    func SS      aclk          +97.7            -         -188.8        131
+    func FF      clk           -11.8            4         -348.0      2,061
+    func FF      aclk         +485.5            -         -142.4        131
+
+    clk insertion at the registers   SS 671.6 to 1,327.1 ps (spread 655.6)
+                                     FF 453.5 to   953.0 ps (spread 499.5)
+    aclk insertion at the registers  SS 626.3 to 1,029.3 ps (spread 403.0)
+
+Every path into a slice meets setup (worst +214.7 ps at SS, into slice 0),
+and hold into slices 2, 3, 6 and 7 misses at SS by up to 118.2 ps, on the job
+channel from the stations. The worst setup path into slice 0 shows where the
+insertion goes: the register tree of ``clk`` reaches the station's flop after
+1,040 ps at SS, of which four long-wire repeaters of the slew repair on the
+trunk take 150 ps, the ten root stages of the global-route balance 270 ps,
+and the tree itself below them 500 ps; the slice's flop sees its clock
+738 ps after the edge. With OCV derates of 5% either way, a tree of about one
+cycle costs up to 100 ps of slack on any path whose ends share little of it.
+
+Hold, read on the global-route database with placement parasitics, misses
+most at the arbiter's phase registers (-434.7 ps at FF, launched by the
+register file on ``aclk`` and captured on ``clk``), at the combiner data
+inputs of station 3, and at the register file's AXI inputs (-182.4 ps), where
+the port budgets of the flow's SDC were set before the balance added its ten
+root stages.
+
+``make check-targets`` on the final top and slice run 17: every floorplan
+item met (outline 808.2 x 254.6 um, channels 11.95 and 11.88 um, 1,100
+station registers in the row channel), SLVT 0.5% of the top's 48,291 cells
+and 2.7% of the design's 362,467. ``make bus-plan`` on the final database
+found every bus within its bound (runs/pme_top_bus_plan.rst).
+
+``scripts/scan_shift.sh`` passed on the top netlist of run 12 with slice run
+17's routed netlist: ten chains, 14,478 shifted and 36,882 captured bits, no
+mismatch and no unknown before the capture, in about 165 minutes of Icarus.
+The top netlist was written from the global-route database while detailed
+routing ran; the final netlist has the same 48,299 instances and connections
+once tap and filler cells are left out (compared by a one-off script), since
+detailed routing and fill change no logic. ``scripts/latency_netlists.sh
+slice_final`` (run 12's synthesized top with slice run 17's routed netlist)
+passed: 4 cycles into every slice over 8,190 REs, 5 to the report pins. Its
+first call timed out in the workload test at 3,600 s on the loaded machine,
+and the second, with ``LATENCY_TIMEOUT=9000`` on the same build, passed in
+3,660 s for both tests. The pair with the routed top was not run.
+
+Run 12's whole ``signoff run`` (``-D slice_views`` on slice run 17's build,
+``-j 8``) was started on the final databases. What it had reached when this
+pass ended::
+
+    PASS lock, size, design, structure, crossings, equiv, bench, coverage, grid,
+         placement, macros, gatesim (24 of 24), parasitics, power, corners, rtl,
+         mutants (26 of 30 and 17 of 20 caught), ir, constrained, exceptions, sdc
+    N/A  antenna (the kit has no antenna rules), rebuilt, frozen
+    FAIL slack       setup/func/SS -485.4 ps, east[1].u_combiner/sum_power[17] to
+                     east[1].u_combiner/u_report/q[113]; 1,659 of 16,669 endpoints
+                     setup/func/FF -11.8 ps at a combiner clock-gate enable (4)
+                     hold/func/SS -351.4 ps, east[0].u_combiner/window[3].u_stamp/q[9]
+                     to east[1].u_combiner/beat SI; 1,280 endpoints (2,056 at FF)
+                     output_hold/func/FF -76.7 ps on 64 of 104 rpt_data outputs
+    FAIL electrical  66 pins over 320 ps at SS, worst place13796/A 556.5 ps
+    FAIL clocks      port register skew clk 262.9 ps (at most 50.9), aclk 250.3 ps
+                     (at most 101.7); clock slew 110.7 ps at TT on 97 clock pins
+    FAIL lvs         2,043 shorts (VDD to VSS among them); opens, ports, wells pass
+    ir               VDD 7.11 mV (1.02%), VSS 9.01 mV (1.29%), at the 160 VDD and
+                     80 VSS bump points; the slices' power is their Liberty's only
+    drc, routing     still running: DRC had judged 24 of its 422 windows
+
+Run 12 after detailed routing: the west strip and the row channel carry
+most of the wire.
+
+.. image:: pme_top_route_12.png

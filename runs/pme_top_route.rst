@@ -399,6 +399,15 @@ in the east strip, and 180 over the slices and in the column channels::
     Metal Spacing 8,131, Lef58SpacingEndOfLine 4,946, Lef58CutSpacingTable 2,400,
     Cut Short 520, Corner Spacing 2, Cut Spacing 1
 
+The west strip holds 31,411 of the top's standard cells, 4,483 um2 of cell
+area in its 9,734 um2 (46.1%, tap and filler cells left out), against 26.9%
+in the east strip and 11.5% in the row channel (counted on the final database
+by a one-off OpenROAD script). By instance name, the register file
+(10,194 cells), the arbiter (8,358), the two carriers' windows and channels
+(5,968), the ingress unit (1,286) and 3,820 top-level repair and tree cells
+stand there, so the congestion that the router could not clear in one pass
+is that of the register file and the arbiter packed into 40 um.
+
 The final stage (``make pme_top-final`` with ``PME_TOP_SLICE_GDS`` set to
 slice run 17's GDS, run on the same views as the stages before it) took
 about 13 minutes and merged the slices into the GDS. Slice run 17's abstract LEF is the

@@ -352,8 +352,8 @@ Open items
   middle channel and balanced branches into the strips, the gated subtrees
   balanced against the free ones): in run 12 they reach the registers after
   672 to 1,327 ps at SS, and the ten root stages of the global-route balance
-  are part of that. The port budgets of the flow's SDC should be set again
-  after the balance.
+  are part of that. The port registers of ``clk`` and ``aclk`` need a
+  tight subtree of their own, since their budgets sit at the mean arrival.
 * The west strip holds three quarters of the router's markers after its
   first pass; it needs more room or fewer cells (the register file, the
   arbiter and the stations) before detailed routing can converge.
@@ -385,8 +385,8 @@ global-route stage took 105 minutes.
 Detailed routing ran its single pass on twelve threads in 115 minutes (peak
 20.8 GB) and left 59,064 violations. By the router's report (which stops at
 10,000 markers of a type), three quarters of the listed markers lie in the
-40 um west strip, which holds the register file, the arbiter and the ingress
-stations; the rest lie mostly in the row channel between the slice rows and
+40 um west strip, which holds the register file, the arbiter, the carriers'
+windows and the ingress unit; the rest lie mostly in the row channel between the slice rows and
 in the east strip, and 180 over the slices and in the column channels::
 
     region               listed markers    layer    listed markers
@@ -440,12 +440,14 @@ and the tree itself below them 500 ps; the slice's flop sees its clock
 738 ps after the edge. With OCV derates of 5% either way, a tree of about one
 cycle costs up to 100 ps of slack on any path whose ends share little of it.
 
-Hold, read on the global-route database with placement parasitics, misses
+Hold, read on the global-route database with placement parasitics and the
+platform's clock-wire estimate (a one-off OpenROAD session), misses
 most at the arbiter's phase registers (-434.7 ps at FF, launched by the
 register file on ``aclk`` and captured on ``clk``), at the combiner data
-inputs of station 3, and at the register file's AXI inputs (-182.4 ps), where
-the port budgets of the flow's SDC were set before the balance added its ten
-root stages.
+inputs of station 3, and at the register file's AXI inputs (-182.4 ps). The
+AXI inputs are budgeted at the mean clock arrival of their registers, and the
+sign-off run reads those registers 250.3 ps apart at SS (the port skew in the
+clocks group below), so a budget at the mean cannot hold the early ones.
 
 ``make check-targets`` on the final top and slice run 17: every floorplan
 item met (outline 808.2 x 254.6 um, channels 11.95 and 11.88 um, 1,100

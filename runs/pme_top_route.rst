@@ -418,13 +418,24 @@ extracted parasitics with run 13's slice views: setup WNS -485.4 ps, TNS
 -379.6 ns.
 
 ``make flat-timing`` on the final top and slice run 17 (each slice by its
-own SPEF; 652 unannotated drivers, none with a load)::
+own SPEF; 652 unannotated drivers, none with a load). Its first run reported
+in shift at SS and FF that the worst setup slack (442.6 ps, the AXI reset
+synchronizer's recovery check under its ``set_max_delay``) lay in no listed
+group: the script read only the first end of each of OpenSTA's path groups,
+and that end was not the worst of the script's own group. It now reads the
+best 1,000 ends of each and names the end in that fault; the second run,
+below, has no such fault and the same figures otherwise, but for the
+path-delay group, which now shows 442.6 ps at SS where it showed 468.1::
 
     mode/corner  group  setup WNS (ps)  endpoints  hold WNS (ps)  endpoints
     func SS      clk          -485.4        1,659         -351.4      1,346
     func SS      aclk          +97.7            -         -188.8        131
     func FF      clk           -11.8            4         -348.0      2,061
     func FF      aclk         +485.5            -         -142.4        131
+    shift SS     clk         +2737.7            -         -186.3        346
+    shift SS     aclk        +3351.6            -          -15.1          3
+    shift FF     clk         +3108.7            -         -192.4        585
+    shift FF     aclk        +3630.2            -           -1.2          1
 
     clk insertion at the registers   SS 671.6 to 1,327.1 ps (spread 655.6)
                                      FF 453.5 to   953.0 ps (spread 499.5)

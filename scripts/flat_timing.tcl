@@ -354,9 +354,15 @@ foreach side {max min} {
       dict set total $group,$side $slack
     }
   }
-  foreach end [path_ends -path_delay $side -group_path_count 1 -slack_min 0] {
+  # OpenSTA's own groups need not match these, so the best ends of each are read, not only the
+  # first: with one, a reset synchronizer's recovery check (442.6 ps in shift at SS, top run 12)
+  # stood in no listed group
+  foreach end [path_ends -path_delay $side -group_path_count 1000 -slack_min 0] {
     set group [group_of $end]
-    if {$group in $groups && ![dict exists $worst $group,$side]} {
+    if {$group ni $groups || [dict exists $violations $group,$side]} {
+      continue
+    }
+    if {![dict exists $worst $group,$side] || [$end slack] < [dict get $worst $group,$side]} {
       dict set worst $group,$side [$end slack]
       dict set total $group,$side 0.0
     }
@@ -393,7 +399,9 @@ foreach side {max min} {
   if {![llength $listed]} {
     fault "no [expr {$side eq "max" ? "setup" : "hold"}] path in any group"
   } elseif {$overall < 1.0 && abs([tcl::mathfunc::min {*}$listed] - $overall) > 1e-15} {
-    fault "worst $side slack [ps $overall] ps lies in no listed group"
+    set end [lindex [path_ends -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    set where [expr {$end eq "" ? "no end found" : "at [get_full_name [$end pin]], group [group_of $end]"}]
+    fault "worst $side slack [ps $overall] ps lies in no listed group ($where)"
   }
 }
 

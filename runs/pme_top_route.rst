@@ -425,7 +425,8 @@ group: the script read only the first end of each of OpenSTA's path groups,
 and that end was not the worst of the script's own group. It now reads the
 best 1,000 ends of each and names the end in that fault; the second run,
 below, has no such fault and the same figures otherwise, but for the
-path-delay group, which now shows 442.6 ps at SS where it showed 468.1::
+path-delay group, which now shows 442.6 ps at SS and 473.4 ps at FF where
+it showed 468.1 and 483.4::
 
     mode/corner  group  setup WNS (ps)  endpoints  hold WNS (ps)  endpoints
     func SS      clk          -485.4        1,659         -351.4      1,346

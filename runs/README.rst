@@ -218,10 +218,10 @@ global-route overflow, where global routing ran.
      - 808.2 x 254.6 um, on slice run 13's views
    * - `pme_top run 12 <pme_top_route.rst>`_
      - pme_top
-     - one pass of detailed routing, GDS with slice run 17, whole sign-off run (DRC and routing unfinished)
+     - one pass of detailed routing, GDS with slice run 17, whole sign-off run (DRC unfinished)
      - -485.4 at SS in sign-off (1,659 endpoints)
      - -379,600
      - -351.4 at SS, -348.0 at FF
      - 0 (10% reserve, 20 extra rounds)
-     - 59,064 after the one pass; LVS 2,043 shorts
+     - 59,064 after the one pass; LVS 2,043 shorts; routing 39 of 42 rule items failed
      - 808.2 x 254.6 um, on slice run 13's views, merged with slice run 17

@@ -482,7 +482,7 @@ and the second, with ``LATENCY_TIMEOUT=9000`` on the same build, passed in
 
 Run 12's whole ``signoff run`` (``-D slice_views`` on slice run 17's build,
 ``-j 8``) was started on the final databases. What it had reached when this
-pass ended::
+pass ended (about 100 minutes in)::
 
     PASS lock, size, design, structure, crossings, equiv, bench, coverage, grid,
          placement, macros, gatesim (24 of 24), parasitics, power, corners, rtl,
@@ -500,7 +500,10 @@ pass ended::
     FAIL lvs         2,043 shorts (VDD to VSS among them); opens, ports, wells pass
     ir               VDD 7.11 mV (1.02%), VSS 9.01 mV (1.29%), at the 160 VDD and
                      80 VSS bump points; the slices' power is their Liberty's only
-    drc, routing     still running: DRC had judged 24 of its 422 windows
+    FAIL routing     3 of 42 rule items pass: Lef58CutSpacingTable 1,511 on V3,
+                     662 on V4, 140 on V5; Cut_Short 376 on V2, 53 on V3;
+                     Corner_Spacing 34 on M2 to M5; most in the west strip
+    drc              still running: DRC had judged 340 of its 422 windows
 
 Run 12 after detailed routing: the west strip and the row channel carry
 most of the wire.

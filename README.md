@@ -21,7 +21,8 @@ not closed: top run 12, built on the fixed slice pins and merged with slice
 run 17's GDS, has one pass of detailed routing (59,064 router violations,
 mostly in the west strip), and its whole `signoff run` fails slack (setup
 -485.4 ps at SS, hold -351.4 ps), clocks, electrical (66 slew pins) and LVS
-(2,043 shorts); DRC and routing had not ended when this pass ended. Its
+(2,043 shorts) and routing (39 of 42 rule items); DRC had not ended when this
+pass ended. Its
 register trees reach the registers after 672 to 1,327 ps at SS, which is the
 main cause of its timing misses (runs/pme_top_route.rst). Every open item is
 listed in `signoff/pending` with its figure.
@@ -48,7 +49,7 @@ Figures come from the runs named; CI figures from the last landing.
 | SLVT share | at most 28% | slice 3.0% routed, top 0.5% routed, whole design 2.7% (9,725 of 362,467 cells) | `make check-targets` on slice run 17 and top run 12 |
 | static IR drop | 1.0% slice, 2.0% top | slice worst 3.92 mV on VDD and 4.75 mV on VSS (0.56% and 0.68% of 0.7 V), fed at the top's 8.64 um M6 straps; top worst 7.11 mV on VDD and 9.01 mV on VSS (1.02% and 1.29%), fed at the bump points on M9, with the slices' power from their Liberty views only | slice run 17 and top run 12, `signoff run` ir check |
 | slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 17, `signoff run` |
-| top DRC, LVS, routing | no marker beyond a stock block's | LVS 2,043 shorts (open); DRC and routing not judged before this pass ended (open); the router left 59,064 violations after its single pass | top run 12, `signoff run` |
+| top DRC, LVS, routing | no marker beyond a stock block's | LVS 2,043 shorts and routing 39 of 42 rule items failed (open); DRC not judged to its end before this pass ended (open); the router left 59,064 violations after its single pass | top run 12, `signoff run` |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
 | mutants | 85% of 30, 70% of 20 in control | slice passed; top passed with 26 of 30 and 17 of 20 | whole `signoff run` of slice run 17 and of top run 12 |
 | bus plan | every bus within its bound | every bus within its bound: ingress 4 cycles into every slice, lag streams 5, from the routed top | `make bus-plan` on top run 12, runs/pme_top_bus_plan.rst |
@@ -64,7 +65,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j4 -O ci` (25 minutes, 1,501 s, in the CI run of the last landing): the function checks of both levels
+runs `make -j4 -O ci` (1,372 s in the CI run of the last landing; 1,989 s in a dry run from a clean clone on a loaded machine in this pass): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, and `signoff run --early` on the placed slice and on the top,

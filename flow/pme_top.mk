@@ -28,6 +28,7 @@ PME_TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv
 PME_TOP_SYNTH_INPUTS = $(PME_TOP_RTL) constraints/pme_top_func.sdc flow/pme_top/parasitics.tcl $(PME_TOP_SLICE_VIEWS)
 PME_TOP_FLOORPLAN_INPUTS = $(PME_TOP_STAMPS)/synth $(foreach hook,pins scan slices fences pdn,flow/pme_top/$(hook).tcl)
 PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre.tcl flow/pme_top/global_place_post.tcl \
+  flow/pme_top/bus_lanes.tcl \
   flow/pme_top/scan_chains.tcl flow/pme_top/detail_place_pre.tcl flow/common/scan_stitch.tcl
 PME_TOP_CTS_INPUTS = $(PME_TOP_STAMPS)/place flow/pme_top/clock_plan.tcl flow/pme_top/cts_pre.tcl flow/pme_top/post_cts.tcl \
   $(PME_TOP_SLICE_DIR)/pme_slice_ss.insertion
@@ -127,3 +128,23 @@ pme_top-check: pme_top-place
 pme_top-check-final:
 	CHECK_ODB=$(PME_TOP_RESULTS)/6_final.odb $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_top_final
+
+# the clock distribution nets of a database, on placement parasitics and on global routes
+# (scripts/clock_net_table.tcl); a database without global routes is routed once for the table
+PME_TOP_CLOCK_TABLE_ODB ?= 4_cts.odb
+PME_TOP_CLOCK_TABLE_SDC ?= 4_cts.sdc
+PME_TOP_CLOCK_TABLE_ITERATIONS ?= 0
+.PHONY: pme_top-clock-table
+pme_top-clock-table:
+	CLOCK_TABLE_ODB=$(PME_TOP_CLOCK_TABLE_ODB) CLOCK_TABLE_SDC=$(PME_TOP_CLOCK_TABLE_SDC) \
+	  CLOCK_TABLE_OUT=$(PME_TOP_WORK)/clock_net_table.tsv \
+	  CLOCK_TABLE_GRT_ITERATIONS=$(PME_TOP_CLOCK_TABLE_ITERATIONS) \
+	  $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_net_table.tcl RUN_LOG_NAME_STEM=clock_net_table
+
+# horizontal demand of the long buses against the tracks of the row channel and of M6 over the
+# slice rows (scripts/channel_capacity.tcl), on the placed database unless named
+PME_TOP_CAPACITY_ODB ?= $(PME_TOP_RESULTS)/3_place.odb
+.PHONY: pme_top-capacity
+pme_top-capacity:
+	CAPACITY_ODB=$(PME_TOP_CAPACITY_ODB) CAPACITY_OUT=$(PME_TOP_WORK)/channel_capacity.tsv \
+	  openroad -exit -no_init scripts/channel_capacity.tcl

@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 6700
+
+[[goal]]
+figure = "die_area_um2"
+max = 21500

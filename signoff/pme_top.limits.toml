@@ -51,3 +51,7 @@ output_ns = [0.0, 0.915]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 6700
+
+[[goal]]
+figure = "die_area_um2"
+max = 212000

@@ -1,3 +1,7 @@
 foreach port {scan_en test_mode} {
   [[ord::get_db_block] findNet $port] setDoNotTouch 0
 }
+
+# long buses over the slice rows (bus_lanes.tcl), laid on the global placement
+source $::env(TOP_FLOW_DIR)/bus_lanes.tcl
+pme_bus::build

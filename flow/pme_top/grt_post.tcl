@@ -33,10 +33,19 @@ pme_clock::balance $slice_insertion {
 # decided; with the clock plan the tree stage ended at -6.7 ps on placement parasitics (top run
 # 13), so setup and hold are repaired here on the global routes, setup on the worst fifth of the
 # failing endpoints beyond the worst path.
+# Run 13 called both repairs inside its own incremental global route, which the repairs open for
+# themselves on global-route parasitics, and stopped with EST-0104 (inconsistent parasitics state);
+# they now run as the platform's global-route stage runs them, each followed by legalization under
+# an incremental route of the nets that it moved.
 source $::env(TOP_SDC)
-global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing_helper -repair_tns 20
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

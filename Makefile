@@ -92,10 +92,12 @@ check-targets: pme_slice-check-final pme_top-check-final
 	SLICE_ODB=$(PME_SLICE_FINAL_ODB) TOP_ODB=$(PME_TOP_FINAL_ODB) openroad -exit -no_init scripts/check_design_slvt.tcl
 
 # sign-off of both levels from a clean checkout: every level is built to GDS, then the command and
-# the project's own checks run one after another, and the target fails at the end if any of them did
+# the project's own checks run one after another, and the target fails at the end if any of them did.
+# The two levels' runs record their figures in runs/signoff.csv and run one after the other, since
+# the top's run reads the slice's report, which a slice run empties first.
 SIGNOFF_STEPS = \
-  "signoff run signoff/pme_slice.toml -j 4" \
-  "signoff run signoff/pme_top.toml -j 4" \
+  "signoff run signoff/pme_slice.toml -j 4 --record" \
+  "signoff run signoff/pme_top.toml -j 4 --record" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory bus-plan" \
   "$(MAKE) --no-print-directory check-targets" \

@@ -449,6 +449,24 @@ grid) and 2 x 119.1 + 12 plus margins = 254.6 um high, an aspect ratio of 3.24.
 Top signals route on M1 to M7 and cross the slices on M6
 and M7. M8 and M9 carry only the supply mesh.
 
+The row channel's horizontal tracks (about 270 free on M2, which the channel's
+own cells also use, 247 on M4 and 176 on M6) cannot take the long buses
+between the strips and the stations: in top run 13's placement 540 to 606
+nets crossed each column crossing inside the channel, and the global router
+needed 30 rounds against overflow, in which it also rerouted the clock
+distribution through detours (``runs/pme_top_capacity.rst``,
+``runs/pme_top_clock_nets.rst``). The long buses therefore run in lanes over
+the slice rows, where M6 has about 1,720 free horizontal tracks a row
+(``flow/pme_top/bus_lanes.tcl``, after global placement): every net longer than
+150 um whose pins between the strips all lie on one side of the channel (the
+ingress lanes to the stations, the lag-power streams to the combiners and most
+point-to-point job-channel nets) gets a free M6 track over that side's slice
+row, away from the supply straps, and a repeater at that height in each column
+channel and at each strip edge that it passes; M7 takes it down to its station.
+The lanes lie on every fourth free track from the channel outwards. The window
+units' broadcasts, which reach the stations on both sides, stay in the channel
+with the clock trunk and tree.
+
 Clock tree
 ----------
 

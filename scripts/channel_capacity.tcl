@@ -170,9 +170,10 @@ proc bus_class {bus} {
     {^port (clk|aclk)$} - {clk} { return clock }
     {scan} { return scan }
     {rst|reset} { return reset }
-    {gate_data|cap_data|ing_|lane|symbol|re_index|core_cycle} { return "ingress lanes" }
-    {job|channel_beat|channel_valid|credit|pass_|command} { return "job channels" }
-    {lag|combiner} { return "lag-power streams" }
+    {gate_data|cap_data|ing_|lane|symbol|re_index|core_cycle|u_ingress} { return "ingress lanes" }
+    {job|channel_beat|channel_valid|credit|pass_|command|u_channel|u_arbiter} { return "job channels" }
+    {lag|combiner|u_station} { return "lag-power streams" }
+    {u_window|stamp} { return "window control" }
     default { return other }
   }
 }
@@ -232,7 +233,7 @@ foreach cut $cuts {
   }
   set total 0
   set total_inside 0
-  foreach class {"ingress lanes" "job channels" "lag-power streams" reset scan clock other} {
+  foreach class {"ingress lanes" "job channels" "lag-power streams" "window control" reset scan clock other} {
     set d [expr {[dict exists $demand $class] ? [dict get $demand $class] : 0}]
     set i [expr {[dict exists $inside $class] ? [dict get $inside $class] : 0}]
     incr total $d

@@ -99,11 +99,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# the router counts its passes from 0 and stops after the one whose number is this setting, so 1
-# gave two passes: run 10's first pass took 91 minutes and left 61,808 violations, and its second
-# would have taken about as long again. This pass stops after the first, and the layout carries its
-# violations into the sign-off run.
-export DETAILED_ROUTE_END_ITERATION = 0
+# the router runs to its own end (its stock limit of passes). Runs 10 to 13 stopped it after its
+# first pass, since that pass took 91 to 115 minutes on a top whose row channel overflowed; with the
+# long buses over the slice rows (bus_lanes.tcl) the global route has no overflow.
 # the platform has no cell of class CORE ANTENNACELL (GRT-0246 at global route), so the repair after
 # detailed routing inserts no diode and only starts the router again, up to five times; the antenna
 # check of the sign-off run judges the routed top instead

@@ -37,8 +37,14 @@ pme_clock::balance $slice_insertion {
 # themselves on global-route parasitics, and stopped with EST-0104 (inconsistent parasitics state);
 # they now run as the platform's global-route stage runs them, each followed by legalization under
 # an incremental route of the nets that it moved.
+# In run 14 the first repair after the balance stopped with EST-0104 as well: the balance's edits
+# (delay stages added and taken away) leave nets marked invalid, which the estimate from global
+# routes does not clear, while the estimate on placement clears them before the global-route
+# estimate replaces it. The balanced database is written first, so that a failed repair leaves it.
 source $::env(TOP_SDC)
+estimate_parasitics -placement
 estimate_parasitics -global_routing
+write_db $::env(RESULTS_DIR)/5_1_grt-balanced.odb
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

@@ -6,7 +6,7 @@ include flow/pme_top.mk
 
 CI_OUT = build/ci
 
-.PHONY: help ci ci-function ci-mutants ci-early ci-latency model latency unit fourstate
+.PHONY: help ci ci-function ci-mutants ci-early ci-early-top ci-latency model latency unit fourstate
 
 help:
 	@echo "make ci          the landing checks (README)"
@@ -16,10 +16,10 @@ help:
 	@echo "make pme_slice-place, pme_top-place    the flow of each level through placement"
 
 # landing checks
-# The four groups run side by side (make -j4 -O ci). The top is synthesized against the committed
+# The five groups run side by side (make -j5 -O ci). The top is synthesized against the committed
 # slice views in views/, because routing the slice takes longer than CI allows.
-ci: ci-function ci-mutants ci-latency ci-early
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-function ci-mutants ci-latency ci-early ci-early-top
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/pme_slice.toml --only lock,design,bench -j 2 --out $(CI_OUT)/pme_slice-function
@@ -34,6 +34,9 @@ ci-latency:
 
 ci-early: pme_slice-check-place pme_slice-check-floorplan
 	signoff run signoff/pme_slice.toml --early $(PME_SLICE_RESULTS)/3_place.odb -j 2 --out $(CI_OUT)/pme_slice-early
+
+# the top's early check needs only the committed slice views, so it runs beside the slice's flow
+ci-early-top:
 	$(MAKE) pme_top-synth PME_TOP_SLICE_TARGET= PME_TOP_SLICE_DIR=$(CURDIR)/views
 	signoff run signoff/pme_top.toml --early $(PME_TOP_RESULTS)/1_2_yosys.v -D slice_views=views -j 2 --out $(CI_OUT)/pme_top-early
 

@@ -234,3 +234,12 @@ global-route overflow, where global routing ran.
      - 77 tiles after 20 extra rounds, 30 rounds used
      -
      - 824.2 x 254.6 um, west strip 56 um, clock plan; slice run 17's views
+   * - `pme_top run 14 <pme_top_route.rst>`_
+     - pme_top
+     - tree stage; global route with no overflow, stopped in the repair after the balance (DPL-0036)
+     - -200.3 after the balance, -59.8 after repair (placement parasitics)
+     -
+     - met after the tree stage's repair (3,079 buffers)
+     - 0 (30 rounds, 9 min 46 s)
+     -
+     - 824.2 x 254.6 um, bus lanes (610 nets, 1,953 repeaters); slice run 17's views

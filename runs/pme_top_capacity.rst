@@ -81,3 +81,10 @@ Reading
   not found; an M8 strap lies over one of them. The 30 extra rounds then
   ended with no overflow after 333 s in all, with 928,340 um of wire (run 13's
   stage: 2 h 58 min and 1,270,950 um).
+* The track counts overstate what the global router offers over a slice row:
+  with the lanes on every second free track (and clear of the M8 straps as
+  well) one pass overflowed by 6,108 units over the slices, against 2,527 on
+  every fourth, so its M6 capacity there is about 3 a tile of 0.57 um, some
+  600 lanes a row. In top run 14 the rounds against the remaining overflow
+  moved 297 of 847 lane segments into the row channel on M2 and M3
+  (``pme_top_route.rst``, run 14).

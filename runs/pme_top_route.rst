@@ -597,6 +597,68 @@ tree in red, roots and delay stages in orange, the trees below them in blue;
 
 .. image:: pme_top_clock_13.png
 
+Run 14: the long buses over the slice rows
+-----------------------------------------
+
+Run 14 is a new build of commit 5972c45 (placement and the tree stage; the
+global-route stage again at a36b7b6, whose changes touch that stage only),
+made as run 13 was (``PME_TOP_WORK`` of its own, slice run 17's views). It
+adds the bus lanes of ``flow/pme_top/bus_lanes.tcl`` after global placement
+and the global-route hook's repairs in the platform's order. The cause that it
+answers, the row channel's overflow and the clock detours that the router's
+rounds against it made, is in ``pme_top_clock_nets.rst`` and
+``pme_top_capacity.rst``.
+
+* Placement: the hook removed the global placer's 3,481 repair buffers and
+  laid 610 lanes (308 over the upper row, 302 over the lower, every fourth
+  free M6 track, up to 102 um from the channel) with 1,953 repeaters. 193 of
+  them, in the east strip, stood beyond all the loads of their net and drove
+  nothing (RSZ-0104 at global route); the hook now keeps a stop only with a
+  load beyond it (1,643 repeaters on the same placement, none idle, in a
+  scratch session; not yet in a flow run).
+* Tree stage: the balance on placement ended with every group's mean
+  arrival between 697.3 and 720.4 ps at SS (target 709.9 ps, slice pins at
+  498.2 to 500.9 ps). Setup read -200.3 ps before repair and -59.8 ps after
+  (a combiner clock-gate enable), hold was met with 3,079 buffers at a 10 ps
+  margin (run 13: -6.7 ps and 1,810).
+* Global route: pin access 16 min 56 s, the route 12 min 6 s (9 min 46 s in a
+  first attempt of the same stage on a less loaded machine), no overflow after
+  its rounds, 1,007,408 um of wire (run 13: 2 h 58 min and 1,270,950 um). On
+  the global routes the balance's target was 691.8 ps, and one round brought
+  every group within 12.0 ps of it. ``make pme_top-clock-table`` on the
+  balanced database (``pme_top_clock_nets_14.tsv``) reads every trunk, tree
+  and root net within -28.2 to +6.4 ps of its placement figure, each on M5 and
+  M6 as planned, within 1.32 times its half-perimeter (``clk_trunk_0``, 109 um
+  for 83).
+* The first attempt of the stage stopped with EST-0104 at the first repair
+  after the balance: the balance's edits leave nets marked invalid, which the
+  estimate from global routes does not clear. With an estimate on placement
+  ahead of the global-route estimate the second attempt passed that point.
+* Its ``repair_design`` then found 786 slew violations and inserted 1,277
+  buffers in 783 nets, and legalization failed on 70 of them (DPL-0036: buffers
+  over the slices, beyond the legalizer's reach of 27 um). A timing report of
+  the balanced database on its global routes lists 915 slew violators at SS,
+  the worst 1,688 ps (limit 320 ps); ``bus_lane_141_0_net``, one lane segment
+  from the column crossing at x = 618 um to the east strip, ran 177 um on M2
+  and 110 um on M3 through the row channel instead of 186 um on M6 over
+  slice 3. Of the 847 lane-to-lane segments, 297 carry more than 40 um on M2
+  to M4. The rounds against overflow moved them: a one-pass route of run 13's
+  placement with the lanes left its overflow in a few tile rows over each
+  slice row, where the router reads an M6 capacity of 0 to 3 a tile (at the
+  M6 straps, and at the M7-to-M8 via arrays), and rerouted lanes that crossed
+  them through the channel, now free enough to take them. A trial with the
+  lanes on every second free track and also clear of the M8 straps overflowed
+  more (6,108 units over the slices on one pass against 2,527), so the
+  router's M6 capacity over a slice row is about 3 a tile everywhere, some 600
+  lanes a row rather than the 1,720 free tracks of the capacity table.
+* Run 14 has no global-route database either (the balanced one,
+  ``5_1_grt-balanced.odb``, was kept). Next: keep the lanes on M6 (lane
+  heights clear of the tile rows of low M6 capacity, or a capacity
+  adjustment of M2 and M4 in the row channel outside the stations, so that
+  the rounds have no cheap detour), give the first and last hop between a
+  station and its lane a repeater of its own, and legalize with the reach of
+  the placement stage.
+
 Run 12's whole sign-off run to its end
 --------------------------------------
 

@@ -11,6 +11,7 @@
 # CAPACITY_OUT  table written here (tab-separated)
 
 read_db $::env(CAPACITY_ODB)
+source [file join [file dirname [info script]] .. flow pme_top bus_lanes.tcl]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -66,22 +67,7 @@ proc free_tracks {layer_name x y0 y1} {
   if {$grid eq "NULL"} {
     error "no track grid on $layer_name"
   }
-  set blocked {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox getTechLayer] ne $layer} {
-          continue
-        }
-        if {[$sbox xMin] <= $x && [$sbox xMax] >= $x && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
-          lappend blocked [list [$sbox yMin] [$sbox yMax]]
-        }
-      }
-    }
-  }
+  set blocked [pme_bus::supply_spans $layer $x]
   set pitch [$layer getPitchY]
   if {$pitch <= 0} {
     set pitch [$layer getPitch]

@@ -160,6 +160,16 @@ proc pme_bus::plan {geometry} {
     if {$lo < $east && $hi > $east} {
       lappend stops [expr {$east + $inset}]
     }
+    # a stop serves only with a load beyond it: the east strip's stop lies 3 um inside the strip,
+    # and in top run 14 193 repeaters there had all their net's loads before them and drove
+    # nothing; a strip's stop behind the driver sent the net back and forth
+    set kept {}
+    foreach x $stops {
+      if {($direction eq "east" && $x < $far && $x > $xd) || ($direction eq "west" && $x > $far && $x < $xd)} {
+        lappend kept $x
+      }
+    }
+    set stops $kept
     if {![llength $stops]} {
       continue
     }
@@ -173,6 +183,24 @@ proc pme_bus::plan {geometry} {
   return $plan
 }
 
+# the y spans of the supply shapes of a layer that cross x (also read by scripts/channel_capacity.tcl)
+proc pme_bus::supply_spans {layer x} {
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] eq $layer && [$sbox xMin] <= $x && [$sbox xMax] >= $x} {
+          lappend spans [list [$sbox yMin] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
 # free M6 tracks over a row: the track grid between y0 and y1, less the tracks beside the supply
 # straps. The global router gives a gcell under a strap pair no M6 capacity, and in a trial on run
 # 13's placement lanes at even heights crossed such gcells and overflowed along whole slices.
@@ -184,20 +212,7 @@ proc pme_bus::free_tracks {y0 y1} {
     error "bus lanes: no M6 track grid"
   }
   set core [$block getCoreArea]
-  set x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set straps {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox getTechLayer] eq $layer && [$sbox xMin] <= $x && [$sbox xMax] >= $x} {
-          lappend straps [list [$sbox yMin] [$sbox yMax]]
-        }
-      }
-    }
-  }
+  set straps [supply_spans $layer [expr {([$core xMin] + [$core xMax]) / 2}]]
   # a gcell is about 15 M2 tracks high; keep lanes out of the gcells that a strap touches
   set keep [expr {[um 0.6]}]
   set tracks {}

@@ -28,11 +28,16 @@ after 672 to 1,327 ps at SS, which is the main cause of its timing misses
 (runs/pme_top_route.rst). Top run 13 replaces those trees by the project's
 clock plan (a trunk and a binary tree along the row channel, one root for
 each group of registers, every group delayed to one arrival) and widens the
-west strip to 56 um: after its tree stage every register group's mean clock
-arrival lies between 699 and 721 ps at SS, setup misses by 6.7 ps and hold is
-met on placement parasitics. Its global route stopped in the repair after
-the balance (EST-0104), after reading the clock about a nanosecond later on
-the global routes than on placement (runs/pme_top_route.rst). Every open item is listed in
+west strip to 56 um; its global route needed 30 rounds against the row
+channel's overflow, which rerouted the clock trunk and tree through detours
+and onto M2 and M3, so that every clock arrival read about a nanosecond late
+(runs/pme_top_clock_nets.rst). Top run 14 takes the long buses out of the
+channel into lanes over the slice rows (runs/pme_top_capacity.rst): its global
+route has no overflow after 10 to 12 minutes and reads the clock distribution
+within 28 ps of its placement figures, but the repair after it stopped on
+slew violations of lane nets that the router had moved back into the channel
+(runs/pme_top_route.rst, run 14). No top is routed on the clock plan yet, and
+top run 12 remains the last routed top. Every open item is listed in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
@@ -54,6 +59,7 @@ Figures come from the runs named; CI figures from the last landing.
 | top size, own logic | about 17,000 cells | 36,019 at synthesis (runs 8 and 10); 48,291 cells in the routed top, with its trees and its hold and slew buffers, as `make check-targets` counts them | runs 8 and 10; top run 12 |
 | slice outline | about 3:2, 53% utilization | 177.6 x 119.1 um, 52.6% routed | `make check-targets` on slice run 12 after its ECO (run 10 alike) |
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um (3.17) in run 12; 824.2 x 254.6 um (3.24) with the 56 um west strip of run 13; channels 11.95 um and 11.88 um, every floorplan item met in both | `make check-targets` on top run 12; `make pme_top-check` on top run 13 as placed |
+| die area | slice at most 21,500 um2, top at most 212,000 um2 (the specification's limits) | slice 21,141 um2; top 209,852 um2 (824.208 x 254.61 um, runs 13 and 14) | slice run 17, whole `signoff run` with `--record` in this pass (SIGNOFF PASS); top from the outline of its configuration |
 | SLVT share | at most 28% | slice 3.0% routed, top 0.5% routed, whole design 2.7% (9,725 of 362,467 cells) | `make check-targets` on slice run 17 and top run 12 |
 | static IR drop | 1.0% slice, 2.0% top | slice worst 3.92 mV on VDD and 4.75 mV on VSS (0.56% and 0.68% of 0.7 V), fed at the top's 8.64 um M6 straps; top worst 7.11 mV on VDD and 9.01 mV on VSS (1.02% and 1.29%), fed at the bump points on M9, with the slices' power from their Liberty views only | slice run 17 and top run 12, `signoff run` ir check |
 | slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 17, `signoff run` |
@@ -73,11 +79,12 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j4 -O ci` (1,372 s in the CI run of the last landing; 1,989 s in a dry run from a clean clone on a loaded machine in this pass): the function checks of both levels
+runs `make -j5 -O ci` (1,372 s in the CI run of an earlier landing, with four groups): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants, the latency
 script, the slice flow through placement with its floorplan and placement
-checks, and `signoff run --early` on the placed slice and on the top,
-synthesized against the slice views committed in `views/` (written by
+checks, `signoff run --early` on the placed slice, and beside them, as a
+group of its own, `signoff run --early` on the top, synthesized against the
+slice views committed in `views/` (written by
 `make pme_slice-views` from the routed slice after its ECO). Open items in
 `signoff/pending` keep a failing check open rather than failed.
 

@@ -79,7 +79,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j5 -O ci` (1,372 s in the CI run of an earlier landing, with four groups): the function checks of both levels
+runs `make -j5 -O ci` (1,318 s in a dry run from a clean clone with an empty HOME at this landing; 1,372 s in the CI run of an earlier landing, with four groups; the slice flow through placement is the longest group): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, `signoff run --early` on the placed slice, and beside them, as a

@@ -23,6 +23,9 @@ from the project's root, with ``+test=NAME`` and ``+period_ns`` for ``clk``.
      - latency measurement on RTL or netlists
    * - ``tests/cases/latency_skew.sh``
      - a skewed probe, on which ``scripts/latency.sh`` must fail
+   * - ``tests/cases/latency_lag_skew.sh``
+     - a probe that files one slice's lag beats a cycle late, on which
+       ``scripts/latency.sh`` must fail
 
 Testbench
 ---------
@@ -234,6 +237,20 @@ that lane. A run without matched REs or reports for any slice fails. The
 script builds under ``build/tb/latency``. ``tests/cases/latency_skew.sh``
 delays the probe of ``u_slice_3`` by one cycle through ``--skew-slice 3``, and
 the script must then fail on unequal ingress latencies.
+
+The same script checks an assumption of the combiner. Each combiner takes
+``lag_valid`` and the header fields of a lag beat (lag, last lag, job, last
+pass and pass: ``lag_data`` bits 62 to 55 and 52 to 44) from the first slice of
+its four only (``u_slice_0`` and ``u_slice_4``), and only the power and the two
+flags of the other three, so synthesis leaves those ports unloaded in six
+slices. The probes therefore record every lag beat of every slice, and the
+monitor fails unless each of the other three slices of a combiner gave as many
+beats as the first, each in the same cycle with the same header fields. On RTL
+(``scripts/latency.sh``, both tests) the six pairs agreed on all their beats:
+20 beats a slice in ``workload`` and 8 in ``same_cycle``. This checks the two
+tests only, not every input sequence. ``tests/cases/latency_lag_skew.sh`` files
+the beats of ``u_slice_6`` a cycle late through ``--skew-lag 6``, and the
+script must then fail.
 
 For netlists, ``--netlist FILE`` replaces the RTL by the files listed in
 ``FILE``. A line such as ``CAP_VALID=cap_valid_q`` in the list names a signal

@@ -6,13 +6,15 @@ cd "$root"
 
 netlist=""
 skew=-1
+lag_skew=-1
 out=build/tb/latency
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
     --skew-slice) skew=$2; shift 2 ;;
+    --skew-lag) lag_skew=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "usage: scripts/latency.sh [--netlist FILE_LIST] [--skew-slice N] [--out DIR]"; exit 2 ;;
+    *) echo "usage: scripts/latency.sh [--netlist FILE_LIST] [--skew-slice N] [--skew-lag N] [--out DIR]"; exit 2 ;;
   esac
 done
 
@@ -87,7 +89,7 @@ mv "$out/sources.new" "$out/sources"
 status=0
 for test in workload same_cycle; do
   log="$out/$test.log"
-  timeout "$limit" "$out/obj/sim" +test=$test +latency_skew=$skew +period_ns=1.01725 > "$log" 2>&1
+  timeout "$limit" "$out/obj/sim" +test=$test +latency_skew=$skew +lag_skew=$lag_skew +period_ns=1.01725 > "$log" 2>&1
   [ $? -ne 124 ] || echo "$test: no result within $limit s"
   echo "$test: $(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)"
   grep '^LATENCY' "$log"

@@ -14,8 +14,16 @@ package pme_latency_pkg;
     int job;
   } lag_end_t;
 
+  // a lag beat's cycle and the header fields that the combiner takes from the first slice of its
+  // four alone (lag, last lag, job, last pass and pass: bits 62 to 55 and 52 to 44)
+  typedef struct {
+    longint cycle;
+    bit [16:0] header;
+  } lag_beat_t;
+
   presentation_t lane[8][$];
   lag_end_t lag_end[8][$];
+  lag_beat_t lag_beat[8][$];
   int ingress_min[8];
   int ingress_max[8];
   int ingress_count[8];
@@ -41,6 +49,7 @@ module pme_latency_probe (
 
   int slice;
   int skew;
+  int lag_skew;
   longint cycle;
   logic delayed_valid;
   logic [31:0] delayed_data;
@@ -54,6 +63,7 @@ module pme_latency_probe (
     if (slice < 0 || slice > 7) $display("LATENCY FAIL probe at %s has no slice number", path);
     else probe_seen[slice] = 1;
     if (!$value$plusargs("latency_skew=%d", skew)) skew = -1;
+    if (!$value$plusargs("lag_skew=%d", lag_skew)) lag_skew = -1;
     cycle = 0;
     delayed_valid = 0;
     delayed_data = 0;
@@ -84,6 +94,14 @@ module pme_latency_probe (
         end
       end
       if (!found) ingress_unmatched[slice]++;
+    end
+    // every lag beat, for the check that the four slices of a combiner present theirs in step; a
+    // skewed probe files its beats one cycle late, to show that check failing
+    if (slice >= 0 && lag_valid) begin
+      lag_beat_t beat;
+      beat.cycle = (slice == lag_skew) ? cycle + 1 : cycle;
+      beat.header = {lag_data[62:55], lag_data[52:44]};
+      lag_beat[slice].push_back(beat);
     end
     if (slice >= 0 && lag_valid && lag_data[47] && lag_data[52]) begin
       lag_end_t item;
@@ -176,6 +194,22 @@ module pme_latency_monitor (
                report_max[c], report_count[c], report_unmatched[c]);
       if (report_count[c] == 0 || report_unmatched[c] != 0 || report_max[c] > BOUND) pass = 0;
     end
+    // The combiner takes lag_valid and the header fields from the first slice of its four only
+    // (pme_top_combiner.sv), so the other three must present every lag beat in the same cycle with
+    // the same header.
+    for (int c = 0; c < 2; c++)
+      for (int a = 1; a < 4; a++) begin
+        int k;
+        int mismatched;
+        k = 4 * c + a;
+        mismatched = 0;
+        for (int i = 0; i < lag_beat[k].size() && i < lag_beat[4 * c].size(); i++)
+          if (lag_beat[k][i].cycle != lag_beat[4 * c][i].cycle || lag_beat[k][i].header != lag_beat[4 * c][i].header)
+            mismatched++;
+        $display("LATENCY lockstep u_slice_%0d against u_slice_%0d: %0d and %0d lag beats, %0d out of step", k, 4 * c,
+                 lag_beat[k].size(), lag_beat[4 * c].size(), mismatched);
+        if (lag_beat[k].size() == 0 || lag_beat[k].size() != lag_beat[4 * c].size() || mismatched != 0) pass = 0;
+      end
     if (pass) $display("LATENCY PASS");
     else $display("LATENCY FAIL");
   end

@@ -466,8 +466,18 @@ strip edge that it passes; M7 takes it down to its station. The global router
 counts M6 over the slices at half its tracks (a transition layer above their
 M5 obstruction), 4 a gcell of 0.57 um, so a lane takes one gcell row clear of
 the M6 straps, two lanes to a gcell row, spread over the slice row, and M6 is
-routed without the platform's reserve. The repairs leave the nets behind a
-lane's first repeater as they are. The window
+routed without the platform's reserve. While the global router and the
+repairs of its stage run, the lane runs between repeaters and every other
+signal net whose pins span 60 um or more carry the net type CLOCK, for which
+the router keeps to the clock layers (M5 to M7) on every net that reaches no
+register clock pin, and they are signal nets again once their routes are
+written (``flow/pme_top/signal_layers.tcl``). In a trial route of top run 18's
+tree-stage database, 68 of the 1,034 lane runs beside the row channel
+otherwise took more than 40 um of the channel's M2 and M4, and 4 did with the
+type; on its global-route database the long nets in the clock layers took
+setup from -76.8 ps to -43.4 ps before any repair, since the core reset and the
+arbiter's nets to the east strip no longer ran on M2 to M4. The repairs
+leave the nets behind a lane's first repeater as they are. The window
 units' broadcasts, which reach the stations on both sides, stay in the channel
 with the clock trunk and tree.
 

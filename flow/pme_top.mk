@@ -33,6 +33,7 @@ PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre
 PME_TOP_CTS_INPUTS = $(PME_TOP_STAMPS)/place flow/pme_top/clock_plan.tcl flow/pme_top/cts_pre.tcl flow/pme_top/post_cts.tcl \
   $(PME_TOP_SLICE_DIR)/pme_slice_ss.insertion
 PME_TOP_GRT_INPUTS = $(PME_TOP_STAMPS)/cts flow/pme_top/clock_plan.tcl flow/pme_top/grt_pre.tcl flow/pme_top/grt_post.tcl \
+  flow/pme_top/signal_layers.tcl \
   $(PME_TOP_SLICE_DIR)/pme_slice_ss.insertion
 PME_TOP_ROUTE_INPUTS = $(PME_TOP_STAMPS)/grt
 # the slice's GDS is merged in the final stage, so a new one merges again
@@ -65,7 +66,7 @@ define pme_top_stage
 	else \
 	  rm -f $(PME_TOP_STAMPS)/$(1) && \
 	  $(if $(PME_TOP_CLEAN_$(1)),$(PME_TOP_ORFS) $(PME_TOP_CLEAN_$(1)) &&) \
-	  $(PME_TOP_ORFS) $(3) && \
+	  $(5) $(PME_TOP_ORFS) $(3) && \
 	  echo $$hash > $(PME_TOP_STAMPS)/$(1); \
 	fi
 endef
@@ -93,6 +94,26 @@ pme_top-route: pme_top-grt
 
 pme_top-final: pme_top-route
 	$(call pme_top_stage,final,$(PME_TOP_FINAL_INPUTS),do-finish do-gds SLICE_GDS=$(PME_TOP_SLICE_GDS),$(PME_TOP_FINAL_SETTINGS))
+
+# timing and slew closure on the routed top, as the slice's: repair on the extracted parasitics, with
+# only new and resized cells legalized and only the nets they touch routed again; the result is the
+# flow variant eco, whose final report and GDS the flow writes as for the base
+PME_TOP_BASE = $(PME_TOP_WORK)/results/asap7/pme_top/base
+PME_TOP_ECO = $(PME_TOP_WORK)/results/asap7/pme_top/eco
+PME_TOP_ECO_INPUTS = $(PME_TOP_STAMPS)/final flow/pme_top/eco.tcl flow/common/eco.tcl flow/pme_top/signal_layers.tcl flow/pme_top/grt_pre.tcl
+
+.PHONY: pme_top-eco
+pme_top-eco: pme_top-final
+	$(call pme_top_stage,eco,$(PME_TOP_ECO_INPUTS),\
+	  FLOW_VARIANT=eco do-6_report do-gds SLICE_GDS=$(PME_TOP_SLICE_GDS),\
+	  $(PME_TOP_FINAL_SETTINGS),\
+	  mkdir -p $(PME_TOP_ECO) && \
+	  cp $(PME_TOP_BASE)/6_final.odb $(PME_TOP_ECO)/6_0_eco.odb && \
+	  cp $(PME_TOP_BASE)/6_final.sdc $(PME_TOP_ECO)/6_0_eco.sdc && \
+	  cp $(PME_TOP_BASE)/6_final.sdc $(PME_TOP_ECO)/6_1_fill.sdc && \
+	  cp $(PME_TOP_BASE)/6_final.spef $(PME_TOP_ECO)/6_0_eco.spef && \
+	  $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pme_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    FLOW_VARIANT=eco NUM_CORES=$(PME_TOP_ROUTE_CORES) &&)
 
 PME_TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -795,6 +795,54 @@ Run 17 is commit ea6bfea (placement and everything after it again).
   spare that the detours use, checked first on whether the router applies
   a region adjustment at all (the trial on the edge strips changed nothing).
 
+Run 18: long nets in the clock layers
+-------------------------------------
+
+Run 18 is run 17's placement and tree stage again on a new machine (its own
+``PME_TOP_WORK``, the committed slice views, which slice run 17's rebuild in
+the same session reproduced file for file). The tree stage repeated run 17's
+figures exactly (setup -35.9 ps after repair, 27 endpoints; 2,976 hold
+buffers; groups 697.8 to 718.9 ps).
+
+* Lane detours, cause: in a 30-round global route of the tree-stage database
+  (scratch, the stage's settings), 68 of the 1,034 lane runs took more than
+  40 um of M2 and M4. All lay within about 20 um of the row channel. On 67 of
+  them no gcell of the lane's own M6 row was at its capacity (8 to 9 a
+  gcell), and on 62 the gcells of both repeaters had M5 to spare, so the
+  router did not detour for want of room: the route
+  down into the channel on M3 and along it on M4 (``bus_lane_7_1_net``: M2 for
+  6 um, M3 down 8 um, M4 for 183 um, M3 up) costs two vias at each end against
+  four up to M6, and the channel's M2 and M4 were not full either.
+* Fix, first part: the router keeps every net of type CLOCK that reaches no
+  register clock pin within the clock layers (M5 to M7), so the lane runs take
+  that type while the global-route stage runs and are signal nets again at its
+  end. The same 30-round trial then left 4 lane runs with more than 40 um of
+  M2 and M4 (68 before), at 975,224 um of wire against 974,661 um.
+* A first global-route stage with that alone (scratch, 18 min) ended at setup
+  -101.7 ps (TNS -1,830.4 ps) and hold +8.7 ps after its repairs. A fresh
+  global route of that database read -76.8 ps, TNS -3,485.7 ps, with 127
+  failing endpoints, nearly all from the core reset synchronizer in the west
+  strip to the combiners and the egress in the east strip: the reset reached
+  them through eight repeaters about 110 um apart whose wires ran on M2 to M4
+  and took 55 to 64 ps each at slews of 170 to 190 ps.
+* Fix, second part: every other signal net between standard cells whose pins
+  span 60 um or more takes the type too (``flow/pme_top/signal_layers.tcl``).
+  On the same database, with its 2,333 such nets in the clock layers and no
+  repair, setup read -43.4 ps, TNS -185.5 ps, 14 failing endpoints (the
+  combiners' finished job number back to the arbiter, -43.4 ps, and the
+  arbiter's own priority and phase registers, -21.7 ps and better).
+* Global-route stage with both (commit of this record): 1,034 lane runs and
+  2,977 long nets in the clock layers; pin access 8 min; no overflow after 13
+  extra rounds, 975,226 um; use M2 14.7%, M3 13.6%, M4 20.6%, M5 15.9%, M6
+  20.2%, M7 1.1% (first stage: M2 21.3%, M5 10.7%, M6 17.5%). The balance
+  met its target of 712.6 ps within 12.6 ps in two rounds. The repairs found 82
+  slew violations (98 buffers), 124 setup endpoints (setup repair to +1.1 ps
+  in its own view) and 395 hold endpoints (321 buffers). After the last
+  legalization and incremental route: setup -12.9 ps, TNS -84.9 ps, hold
+  +4.9 ps at SS on global-route parasitics; 23 min 52 s in all. This meets the
+  bar for detailed routing (no overflow, clocks within 30 ps, setup within
+  about -20 ps, hold met), and detailed routing started from it.
+
 Run 12's whole sign-off run to its end
 --------------------------------------
 

@@ -70,3 +70,7 @@ report_worst_slack -min
 report_tns
 
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# the nets of type CLOCK for their layers only (grt_pre.tcl) are signal nets again, with their
+# routes written
+pme_layers::restore

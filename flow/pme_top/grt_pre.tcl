@@ -17,3 +17,7 @@ set_global_routing_layer_adjustment M6 0
 # route of run 9's tree with the clock on M5 to M7 took setup from -706.4 ps to -462.3 ps and hold
 # from -262.7 ps to -181.7 ps, without overflow.
 set_routing_layers -clock M5-M7
+
+# long signal nets and the bus lanes in the clock layers, while this stage routes (signal_layers.tcl)
+source $::env(TOP_FLOW_DIR)/signal_layers.tcl
+pme_layers::promote

@@ -1,0 +1,132 @@
+# timing and slew closure on the routed top, with the extracted parasitics of its final stage
+#
+# The same steps as the slice's ECO (flow/pme_slice/eco.tcl, procedures in flow/common/eco.tcl):
+# threshold-voltage swaps for setup and then for hold, stronger drivers where a routed net still
+# takes a pin over the slew target, hold buffers at macro and scan-data inputs, and then
+# legalization of the changed cells and a new route of only the nets they touch, together with the
+# nets of every marker that the route stage left. The lane nets between bus-lane repeaters are
+# untouchable (bus_lanes.tcl), so no buffer goes onto them; their repeaters may still be resized.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_0_eco.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# routed parasitics
+# the constraints are read again with the tree built, and the extracted parasitics of the routed
+# top stand for both corners, which share one set of extraction rules
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
+report_wns
+report_tns
+report_worst_slack -min
+puts "eco: pins over the slew limit before: [sta::max_slew_violation_count]"
+
+source $::env(TOP_FLOW_DIR)/../common/eco.tcl
+source $::env(TOP_FLOW_DIR)/signal_layers.tcl
+
+# setup to faster cells, keeping hold; then hold to slower cells, keeping setup
+swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup"
+swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max "to a slower threshold voltage for hold"
+
+# slew: the target keeps 20 ps under the 320 ps limit for the new wires
+set slew_before [sta::max_slew_violation_count]
+set resized [repair_slew 300.0]
+puts "eco: pins over the slew limit $slew_before before, [sta::max_slew_violation_count] after"
+
+# setup once more, by size and then by threshold voltage, since a stronger driver loads the stage
+# before it
+lappend resized {*}[upsize_along]
+swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup after the slew repair"
+swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max "to a slower threshold voltage for hold after the slew repair"
+
+# drivers of the slice inputs
+# the slice's constraints budget every input for a BUFx4_ASAP7_75t_R driver, and top run 12 drove
+# most slice inputs with INVx1_ASAP7_75t_R, whose drive resistance at SS is four times that
+# (14.2 against 3.6 kohm), so a driver weaker than the budget's takes the smallest stronger cell of
+# its own function and threshold voltage that is at least as strong, as long as the slice pin keeps
+# its hold slack (at least 5 ps, or no worse than before)
+proc drive_resistance {master} {
+  set pins [get_lib_pins -quiet */[$master getName]/*]
+  set worst 0.0
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "output"} {
+      set worst [expr {max($worst, [get_property $pin drive_resistance])}]
+    }
+  }
+  return $worst
+}
+proc slice_input_drivers {budget_cell} {
+  set budget [drive_resistance [[ord::get_db] findMaster $budget_cell]]
+  set resized {}
+  set weak 0
+  set left {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "pme_slice"} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[regexp {^(SDF|DFF|ICG)} [$master getName]] || [drive_resistance $master] <= $budget} {
+        continue
+      }
+      incr weak
+      set pin [sta_pin $term]
+      set hold_floor [expr {min(5.0, [get_property $pin slack_min])}]
+      set chosen $master
+      foreach candidate [stronger_cells $master] {
+        if {[drive_resistance $candidate] > $budget} {
+          continue
+        }
+        $cell swapMaster $candidate
+        if {[get_property $pin slack_min] >= $hold_floor} {
+          set chosen $candidate
+        }
+        break
+      }
+      if {$chosen ne $master} {
+        $cell swapMaster $chosen
+        dict set resized [$cell getName] $cell
+      } else {
+        $cell swapMaster $master
+        lappend left [get_full_name $pin]
+      }
+    }
+  }
+  puts "eco: $weak slice input pins with a driver weaker than $budget_cell, [dict size $resized] drivers resized,\
+    [llength $left] left as they were"
+  foreach name [lrange $left 0 19] {
+    puts "eco: slice input driver left weaker than the budget at $name"
+  }
+  return [dict values $resized]
+}
+lappend resized {*}[slice_input_drivers BUFx4_ASAP7_75t_R]
+
+# hold at the slice and SRAM inputs and at scan-data inputs, which the swaps cannot reach
+lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
+
+report_wns
+report_tns
+report_worst_slack -min
+
+# the router stops after as many passes as the route stage allows (its stock 64 unless set)
+set end_iteration 64
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
+reroute_resized $resized $::env(TOP_FLOW_DIR)/grt_pre.tcl $::env(REPORTS_DIR)/../base/5_route_drc.rpt $end_iteration
+# the global-route settings that reroute_resized reads give the long nets and the lane runs the
+# type CLOCK for their layers (grt_pre.tcl); they are signal nets again once routed
+pme_layers::restore
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -147,7 +147,7 @@ pme_top-check: pme_top-place
 # the floorplan check on the final top, without rebuilding anything
 .PHONY: pme_top-check-final
 pme_top-check-final:
-	CHECK_ODB=$(PME_TOP_RESULTS)/6_final.odb $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
+	CHECK_ODB=$(PME_TOP_ECO)/6_final.odb $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_top_final
 
 # the clock distribution nets of a database, on placement parasitics and on global routes

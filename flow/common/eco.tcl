@@ -1,5 +1,24 @@
 # procedures of the ECO stages of both levels, on a routed database with extracted parasitics
 
+# the routed database of the ECO's flow variant with its extracted parasitics, and the level's
+# constraints read again with the tree built; the extracted parasitics stand for both corners,
+# which share one set of extraction rules
+proc eco_open {sdc} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_0_eco.odb 6_0_eco.sdc
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+  }
+  report_wns
+  report_tns
+  report_worst_slack -min
+  puts "eco: pins over the slew limit before: [sta::max_slew_violation_count]"
+}
+
 # the database keeps the brackets of a generate block's name escaped, the timer does not
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]

@@ -1,21 +1,7 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-
-# routed parasitics
-# the constraints are read again with the tree built, and the extracted parasitics of the routed
-# slice stand for both corners, which share one set of rules
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
-report_wns
-report_tns
-report_worst_slack -min
-
+# timing and slew closure on the routed slice, with the extracted parasitics of its final stage
+# (procedures in flow/common/eco.tcl)
 source $::env(SLICE_FLOW_DIR)/../common/eco.tcl
+eco_open $::env(SLICE_SDC_FILE)
 
 # setup to faster cells, keeping hold; then hold to slower cells, keeping setup
 swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup"

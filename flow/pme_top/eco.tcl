@@ -6,25 +6,8 @@
 # legalization of the changed cells and a new route of only the nets they touch, together with the
 # nets of every marker that the route stage left. The lane nets between bus-lane repeaters are
 # untouchable (bus_lanes.tcl), so no buffer goes onto them; their repeaters may still be resized.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_0_eco.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-
-# routed parasitics
-# the constraints are read again with the tree built, and the extracted parasitics of the routed
-# top stand for both corners, which share one set of extraction rules
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
-report_wns
-report_tns
-report_worst_slack -min
-puts "eco: pins over the slew limit before: [sta::max_slew_violation_count]"
-
 source $::env(TOP_FLOW_DIR)/../common/eco.tcl
+eco_open $::env(TOP_SDC)
 source $::env(TOP_FLOW_DIR)/signal_layers.tcl
 
 # setup to faster cells, keeping hold; then hold to slower cells, keeping setup

@@ -272,10 +272,10 @@ global-route overflow, where global routing ran.
      - as run 16, drop repeaters, no lane within 13 um of its row's outer edge
    * - `pme_top run 18 <pme_top_route.rst>`_
      - pme_top
-     - global route (no overflow), detailed route
+     - global route (no overflow); detailed route stopped in pass 3
      - -35.9 after the tree stage's repair, -12.9 on the global routes after repair
      - -84.9
      - +4.9 on the global routes
      - 0 (13 rounds)
-     -
+     - router: 63,543 after pass 0, 27,530 after pass 2
      - as run 17, lane runs and nets of 60 um or more routed in the clock layers

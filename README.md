@@ -16,34 +16,28 @@ The design is **not signed off** as a whole. The slice is: its pins are fixed
 in its floorplan at the places of run 10's abstract, and slice run 17, built
 with them and closed by a scripted ECO on the routed database (threshold-voltage
 swaps, slew repair and hold buffers at SRAM and scan-data inputs), ends its
-whole `signoff run` in SIGNOFF PASS (run again in this pass on the same build,
-with the same figures). `views/` holds run 17's views. The top is routed but
-not closed: top run 12, built on the fixed slice pins and merged with slice
-run 17's GDS, has one pass of detailed routing (59,064 router violations,
-mostly in the west strip), and its whole `signoff run` fails slack (setup
--485.4 ps at SS, hold -351.4 ps), clocks, electrical (66 slew pins), LVS
-(2,043 shorts), routing (39 of 42 rule items) and DRC (18 of 21 rule items,
-5,191 markers on the sampled windows). Its register trees reach the registers
-after 672 to 1,327 ps at SS, which is the main cause of its timing misses
-(runs/pme_top_route.rst). Top run 13 replaces those trees by the project's
-clock plan (a trunk and a binary tree along the row channel, one root for
-each group of registers, every group delayed to one arrival) and widens the
-west strip to 56 um; its global route needed 30 rounds against the row
-channel's overflow, which rerouted the clock trunk and tree through detours
-and onto M2 and M3, so that every clock arrival read about a nanosecond late
-(runs/pme_top_clock_nets.rst). Top run 14 takes the long buses out of the
-channel into lanes over the slice rows (runs/pme_top_capacity.rst): its global
-route has no overflow after 10 to 12 minutes and reads the clock distribution
-within 28 ps of its placement figures, but the repair after it stopped on
-slew violations of lane nets that the router had moved back into the channel
-(runs/pme_top_route.rst, run 14). Runs 15 and 16 lay the lanes on the global
-router's gcell rows and keep the repairs off the lane nets: run 16 ends its
-global-route stage with no overflow and setup at -26.6 ps on global routes,
-with lanes near the outer edge of the slice rows still routed along the die's
-edge; run 17 keeps lanes off that edge, and the router then takes the lanes
-nearest the row channel into the channel instead. No top is routed on the clock plan yet, and
-top run 12 remains the last routed top. Every open item is listed in
-`signoff/pending` with its figure.
+whole `signoff run` in SIGNOFF PASS; rebuilt from a clean build folder on a new
+machine, it gave the same views file for file and the same whole run.
+`views/` holds run 17's views. The top is not closed. Top run 12, built on the
+fixed slice pins and merged with slice run 17's GDS, is still the last top
+routed to GDS: one pass of detailed routing (59,064 router violations, mostly
+in the west strip), and its whole `signoff run` fails slack (setup -485.4 ps at
+SS, hold -351.4 ps), clocks, electrical (66 slew pins), LVS (2,043 shorts),
+routing (39 of 42 rule items) and DRC (18 of 21 rule items). Runs 13 to 17
+replace its register trees by the project's clock plan (a trunk and a binary
+tree along the row channel, one root for each group of registers, every group
+delayed to one arrival) and take the long buses out of the row channel into
+lanes over the slice rows with repeaters in the column channels
+(runs/pme_top_clock_nets.rst, runs/pme_top_capacity.rst,
+runs/pme_top_route.rst). Top run 18 keeps the lane runs and every signal net of
+60 um or more in the clock layers (M5 to M7) while the global router runs: its
+global-route stage ends without overflow, with the clock groups balanced within
+12.6 ps and setup at -12.9 ps and hold at +4.9 ps on global-route parasitics,
+so it is the first top on the clock plan to be detail-routed. Its detailed
+route did not converge within this pass (see `signoff/pending`,
+`top_run_18_route`); the cells of the west strip stand at up to full local
+density after the tree's and the repairs' buffers, which is the next thing to
+change. Every open item is listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -84,7 +78,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j6 -O ci` (1,546 s in a dry run of commit eff0449 from a clean clone with an empty HOME, with a top flow stage of four threads running beside it; 1,318 s at the last landing, when the mutants of both levels ran one after the other, 464 s and 849 s, as the longest group): the function checks of both levels
+runs `make -j6 -O ci` (959 s in a dry run of commit faf1b55 from a clean clone with an empty HOME, beside a twelve-thread detailed route of the top; 1,547 s at the last landing): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants of each level as a group of its own, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, `signoff run --early` on the placed slice, and beside them, as a

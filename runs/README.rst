@@ -279,3 +279,12 @@ global-route overflow, where global routing ran.
      - 0 (13 rounds)
      - router: 63,543 after pass 0, 27,530 after pass 2
      - as run 17, lane runs and nets of 60 um or more routed in the clock layers
+   * - `pme_top run 19 <pme_top_route.rst>`_
+     - pme_top
+     - global route (no overflow); detailed route stopped after pass 0
+     - -53.4 after the tree stage's repair, -20.5 on the global routes after repair
+     - -190.5
+     - +8.3 on the global routes
+     - 0 (18 rounds)
+     - router: 69,830 after pass 0
+     - as run 18, one site of padding in every legalization

@@ -34,10 +34,13 @@ runs/pme_top_route.rst). Top run 18 keeps the lane runs and every signal net of
 global-route stage ends without overflow, with the clock groups balanced within
 12.6 ps and setup at -12.9 ps and hold at +4.9 ps on global-route parasitics,
 so it is the first top on the clock plan to be detail-routed. Its detailed
-route did not converge within this pass (see `signoff/pending`,
-`top_run_18_route`); the cells of the west strip stand at up to full local
-density after the tree's and the repairs' buffers, which is the next thing to
-change. Every open item is listed in `signoff/pending` with its figure.
+route left 63,543 violations after its first pass and 27,530 after its third,
+about 50 minutes a pass, and was stopped (`signoff/pending`,
+`top_run_18_route`). Run 19 padded every cell in legalization, which took the
+west strip's fully covered bins from 37% to 8%, but its router left more
+violations after the first pass (69,830), so where the violations lie is the
+next thing to read: the route stage now writes a marker report after every
+pass. Every open item is listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.

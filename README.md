@@ -100,9 +100,11 @@ them failed. It takes hours and runs outside CI. The other own checks are
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff/`
-(not committed) from the final databases, by default slice run 17 after its
-ECO and top run 12. Because top run 12 is not closed, its views serve
-integration trials only.
+(not committed) from the final databases: the slice's and the top's ECO
+variants by default (`HANDOFF_SLICE_ODB`, `HANDOFF_TOP_ODB`). No top has been
+through the top's ECO stage yet; the views made so far came from slice run 17
+after its ECO and from top run 12's routed database, which is not closed, so
+they serve integration trials only.
 
 | view | file under `build/handoff/` | target |
 |---|---|---|

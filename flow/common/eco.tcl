@@ -13,10 +13,18 @@ proc eco_open {sdc} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
   }
+  eco_report
+  puts "eco: pins over the slew limit before: [sta::max_slew_violation_count]"
+}
+
+# worst and total slack from a full timing update: after a few hundred swapMaster calls the
+# timer's incremental worst-slack figure stayed at -1,243.8 ps on a routed top while every path
+# and every pin read -101.0 ps, and only a full update brought it back to -101.0 ps
+proc eco_report {} {
+  sta::delays_invalid
   report_wns
   report_tns
   report_worst_slack -min
-  puts "eco: pins over the slew limit before: [sta::max_slew_violation_count]"
 }
 
 # the database keeps the brackets of a generate block's name escaped, the timer does not

@@ -25,9 +25,7 @@ swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slac
 # 7 pins, all driven straight from their flops; run 16's left one scan input at -0.8 ps
 lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
 
-report_wns
-report_tns
-report_worst_slack -min
+eco_report
 
 reroute_resized $resized $::env(SLICE_FLOW_DIR)/grt_pre.tcl $::env(REPORTS_DIR)/../base/5_route_drc.rpt \
   $::env(DETAILED_ROUTE_END_ITERATION)

@@ -99,9 +99,7 @@ lappend resized {*}[slice_input_drivers BUFx4_ASAP7_75t_R]
 # hold at the slice and SRAM inputs and at scan-data inputs, which the swaps cannot reach
 lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
 
-report_wns
-report_tns
-report_worst_slack -min
+eco_report
 
 # the router stops after as many passes as the route stage allows (its stock 64 unless set)
 set end_iteration 64

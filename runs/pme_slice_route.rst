@@ -204,7 +204,7 @@ crowds the detailed router was not tested.
      - -88.5 ps, -106.7 ps, 20.5 ps (no repair)
 
 Run 10: pins on track, channel subtrees
---------------------------------------
+---------------------------------------
 
 Run 9's first routing pass warned on every SRAM pin::
 
@@ -605,3 +605,15 @@ not move. ``views/`` now holds run 17's views (``make pme_slice-views``).
 Run 17, routed, after the ECO:
 
 .. image:: pme_slice_route_17.png
+
+Run 17's ECO, repeated with the shared ECO procedures
+-----------------------------------------------------
+
+The ECO sources changed after run 17 (its stages open the routed database
+through one procedure shared with the top, ``eco_open`` in
+``flow/common/eco.tcl``), so the ECO stage's content stamp no longer matched.
+The stage was run again with ``make pme_slice-eco`` on a copy of run 17's build
+folder, every earlier stage up to date by its stamp, eight threads. It made the
+same changes (43 setup swaps, 13 hold swaps, 11 slew resizes, 71 hold buffers
+in two rounds, 72 nets routed again), and its ``6_final.v`` and ``6_final.def``
+are byte for byte run 17's.

@@ -137,38 +137,14 @@ proc pme_clock::nearest_segment {trunk x} {
   return $best
 }
 
-# aclk
-# Every group reaches one arrival at the slow corner through delay stages at its root
-# (clock_plan.tcl), and a stage (BUFx4) keeps about half its SS delay at FF, while the trunk's
-# repeaters and wire keep much more of theirs. With one repeater beside the aclk port, as in top
-# run 23, aclk's groups needed 15 shared stages and a few of their own against 2 to 4 for clk's
-# west groups behind the trunk, and at FF the register file (aclk) was clocked 167 ps before the
-# arbiter (clk): after routing, hold missed by up to 73 ps on 415 endpoints at FF, which the ECO's
-# swaps could not mend. aclk therefore takes the same way as clk to the west-most leaf of clk's
-# tree, 1.5 um north of clk's: from a repeater beside its port down the west strip to the channel,
-# along the channel to the tree's centre, and back west through the three levels of branch, with
-# the same repeater at the same pitch. Its groups then reach their arrival through the same kind
-# of wire and buffers as clk's west groups. The repeater beside the port keeps the stages that all
-# aclk groups share.
+# aclk has a repeater beside its own port, at whose input stand the delay stages that all its
+# groups need
 set aclk_port [lindex [[$block findBTerm aclk] getBPins] 0]
 set aclk_box [$aclk_port getBBox]
 set aclk_x [ord::dbu_to_microns [expr {([$aclk_box xMin] + [$aclk_box xMax]) / 2}]]
 set aclk_y [expr {[ord::dbu_to_microns [$aclk_box yMin]] - 3.0}]
-set aclk_lane [expr {$channel_y + 1.5}]
-set net [pme_clock::buffer clk_shared_aclk $pme_clock::trunk_master [[$block findBTerm aclk] getNet] $aclk_x $aclk_y]
-set net [pme_clock::run clk_trunk_aclk_down $net $aclk_x $aclk_y $aclk_x $aclk_lane]
-set net [pme_clock::run clk_trunk_aclk $net $aclk_x $aclk_lane $centre $aclk_lane]
-set leaf_x $centre
-set span [expr {($leaf_east - $leaf_west) / 2}]
-for {set level 1} {$level <= 3} {incr level} {
-  set to [expr {$leaf_x - $span / 2}]
-  set net [pme_clock::run clk_branch_aclk_$level $net $leaf_x $aclk_lane $to $aclk_lane]
-  set leaf_x $to
-  set span [expr {$span / 2}]
-}
-set aclk_trunk [list [list $leaf_x $net]]
-puts [format "aclk trunk: port down to y %.1f um, along it to x %.1f um and back to the west-most leaf at x %.1f um" \
-  $aclk_lane $centre $leaf_x]
+set aclk_trunk [list [list $aclk_x [pme_clock::buffer clk_shared_aclk $pme_clock::trunk_master \
+  [[$block findBTerm aclk] getNet] $aclk_x $aclk_y]]]
 set pme_clock::shared [dict create clk_shared_aclk aclk_*]
 
 # roots

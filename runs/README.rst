@@ -308,10 +308,19 @@ global-route overflow, where global routing ran.
      - as run 21 without the reserve over the strip (scratch checkout)
    * - `pme_top run 23 <pme_top_route.rst>`_
      - pme_top
-     - global route (no overflow)
-     - -108.6 after the tree stage's repair, -12.6 on the global routes after repair
-     - -18.0
-     - +9.9 on the global routes
+     - detailed route to zero router violations (14 passes), final stage, ECO stage
+     - -108.6 after the tree stage's repair, -12.6 on the global routes after repair, -52.9 routed (sign-off slack check before the ECO), -0.13 in the ECO's own session after its swaps
+     - -18.0 on the global routes, -466.4 routed
+     - +9.9 on the global routes; -69.4 at FF routed (415 endpoints, aclk register file to the clk arbiter)
      - 0 (6 rounds)
-     -
+     - router: 23,014 after pass 0, 524 after pass 3, 0 after pass 13; routing and clocks checks pass before the ECO
      - as run 21, the strip's cells spread to an even cell area per unit of height
+   * - `pme_top run 24 <pme_top_route.rst>`_
+     - pme_top
+     - tree stage (stopped in its global-route stage)
+     -
+     -
+     -
+     -
+     -
+     - as run 23 with aclk led along clk's trunk and branches (commit 1165de0, reverted)

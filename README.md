@@ -10,40 +10,33 @@ slice per receive antenna and carrier.
 
 ![routed pme_slice, run 17](runs/pme_slice_route_17.png)
 
-![routed pme_top, run 12](runs/pme_top_route_12.png)
+![routed pme_top, run 23](runs/pme_top_route_23.png)
 
 The design is **not signed off** as a whole. The slice is: its pins are fixed
 in its floorplan at the places of run 10's abstract, and slice run 17, built
 with them and closed by a scripted ECO on the routed database (threshold-voltage
 swaps, slew repair and hold buffers at SRAM and scan-data inputs), ends its
 whole `signoff run` in SIGNOFF PASS; rebuilt from a clean build folder on a new
-machine, it gave the same views file for file and the same whole run.
-`views/` holds run 17's views. The top is not closed. Top run 12, built on the
-fixed slice pins and merged with slice run 17's GDS, is still the last top
-routed to GDS: one pass of detailed routing (59,064 router violations, mostly
-in the west strip), and its whole `signoff run` fails slack (setup -485.4 ps at
-SS, hold -351.4 ps), clocks, electrical (66 slew pins), LVS (2,043 shorts),
-routing (39 of 42 rule items) and DRC (18 of 21 rule items). Runs 13 to 17
-replace its register trees by the project's clock plan (a trunk and a binary
-tree along the row channel, one root for each group of registers, every group
-delayed to one arrival) and take the long buses out of the row channel into
-lanes over the slice rows with repeaters in the column channels
-(runs/pme_top_clock_nets.rst, runs/pme_top_capacity.rst,
-runs/pme_top_route.rst). Top run 18 keeps the lane runs and every signal net of
-60 um or more in the clock layers (M5 to M7) while the global router runs: its
-global-route stage ends without overflow, with the clock groups balanced within
-12.6 ps and setup at -12.9 ps and hold at +4.9 ps on global-route parasitics.
-Its detailed route left 63,543 violations after its first pass, and 95% of the
-27,332 left after its second lay in the west strip (`scripts/drc_map.py`), whose cells the global placer had packed
-into half the strip's height. Top run 21 spreads those cells over the strip's
-height and keeps 30% of M2 and M3 in reserve there: its global-route stage
-meets setup (+6.3 ps) and hold (+9.5 ps), and its detailed route fell to 26,259
-violations after the first pass and 41 after the tenth, but took 10 to 11
-minutes a pass from the eighth on and was stopped in the eleventh, so no
-routed database of it exists (`signoff/pending`, `top_run_21_route`). The
-spread now evens the cell area over the strip's height, the router ends after
-15 passes and leaves what remains to the top's ECO stage, as the slice's does
-(top run 23, whose global-route stage ends without overflow at setup -12.6 ps and hold +9.9 ps; runs/pme_top_route.rst). Every open item is listed in `signoff/pending` with its figure.
+machine, it gave the same views file for file and the same whole run, and its
+ECO stage repeated with the current ECO sources gives the same netlist and DEF.
+`views/` holds run 17's views. The top is not closed. Top run 23 is the first
+top on the project's clock plan (a trunk and a binary tree along the row
+channel, one root for each group of registers, every group delayed to one
+arrival) routed to a database, and the first with no router violations: the
+router reached zero after its fourteenth pass, once the west strip's cells had
+been spread to an even cell area over the strip's height and the long buses
+run in lanes on M6 over the slice rows (runs/pme_top_route.rst). On that
+routed database before its ECO stage the command's routing and clocks checks
+pass (port register skew at most 31.1 ps, clock slew 46.7 ps at TT), slack
+fails at setup -52.9 ps (42 endpoints) and at hold -69.4 ps at FF (415
+endpoints, all from the register file's `aclk` registers to the `clk`
+arbiter, whose clocks arrive about 90 ps apart at every corner), and
+electrical fails on 76 slew pins at bus-lane repeater inputs and two AXI
+ready outputs without a port buffer. After the top's ECO stage the routing, LVS (no short, no open) and clocks
+checks pass, setup misses by 2.7 ps at one clock-gate enable and hold by
+60.0 ps at FF on 413 endpoints, and 64 slew pins are left; DRC, IR and the
+whole run of run 23 are still to be made. Every
+open item is listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -55,8 +48,8 @@ Figures come from the runs named; CI figures from the last landing.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup met at SS, TT and FF in both modes (worst +9.9 ps at SS); hold met (worst +4.4 ps at FF) | slice run 17 after its ECO, whole `signoff run` (SIGNOFF PASS) |
-| clock, pme_top | as above | setup -485.4 ps at SS on 1,659 endpoints, -11.8 ps at FF; hold -351.4 ps at SS, -348.0 ps at FF (open) | top run 12, whole `signoff run` slack check; `make flat-timing` on top run 12 and slice run 17 agrees |
-| slew, every pin | at most 320 ps | slice none over at SS, TT and FF; top 66 pins over at SS (open) | slice run 17 and top run 12, `signoff run` electrical check |
+| clock, pme_top | as above | setup -2.7 ps at SS on 1 endpoint; hold -60.0 ps at FF on 413 endpoints (register file to arbiter), -21.4 ps at TT, -3.3 ps at SS; output hold at `rpt_data` met (open) | top run 23 after its ECO stage, `signoff run --only slack`; before the ECO -52.9 ps and -69.4 ps |
+| slew, every pin | at most 320 ps | slice none over at SS, TT and FF; top 64 pins over at SS, worst 510.8 ps at a bus-lane repeater input (open) | slice run 17 whole run; top run 23 after its ECO, `signoff run --only electrical` |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices, on RTL, on the synthesized pair, on the synthesized top with the routed slice and on the routed pair | `make latency` on RTL; `scripts/latency_netlists.sh synth` on top run 10 and slice run 12; `slice_final` on top run 12's synthesized netlist and slice run 17; `final` on top run 12's and slice run 17's routed netlists (9,144 s with its build) |
 | report latency, west-most slice to report pins | at most 5 | 5, on RTL and on the same netlist pairs | as above |
@@ -68,9 +61,10 @@ Figures come from the runs named; CI figures from the last landing.
 | SLVT share | at most 28% | slice 3.0% routed, top 0.5% routed, whole design 2.7% (9,725 of 362,467 cells) | `make check-targets` on slice run 17 and top run 12 |
 | static IR drop | 1.0% slice, 2.0% top | slice worst 3.92 mV on VDD and 4.75 mV on VSS (0.56% and 0.68% of 0.7 V), fed at the top's 8.64 um M6 straps; top worst 7.11 mV on VDD and 9.01 mV on VSS (1.02% and 1.29%), fed at the bump points on M9, with the slices' power from their Liberty views only | slice run 17 and top run 12, `signoff run` ir check |
 | slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 17, `signoff run` |
-| top DRC, LVS, routing | no marker beyond a stock block's | DRC 18 of 21 rule items failed (5,191 markers on the 422 of 2,106 windows that the command samples), LVS 2,043 shorts, routing 39 of 42 rule items failed (open); the router left 59,064 violations after its single pass | top run 12, whole `signoff run` |
+| top DRC, LVS, routing | no marker beyond a stock block's | routing passed (every rule item) and LVS passed (no short, no open) on top run 23 after its ECO; the router left 0 violations. DRC of run 23 not yet run (open); top run 12: DRC 18 of 21 rule items failed | top run 23, `signoff run --only routing,lvs`; top run 12 whole run |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
 | mutants | 85% of 30, 70% of 20 in control | slice passed; top passed with 26 of 30 and 17 of 20 | whole `signoff run` of slice run 17 and of top run 12 |
+| top clocks | port register skew within 5% of the period, clock slew at most 60 ps at TT | passed at every corner in both modes (before the ECO: port register skew at most 31.1 ps, clock slew 46.7 ps at TT) | top run 23 after its ECO, `signoff run --only clocks` |
 | bus plan | every bus within its bound | every bus within its bound: ingress 4 cycles into every slice, lag streams 5, from the routed top | `make bus-plan` on top run 12, runs/pme_top_bus_plan.rst |
 
 ## Tools
@@ -104,10 +98,9 @@ them failed. It takes hours and runs outside CI. The other own checks are
 
 `make handoff` writes the views for chip integration into `build/handoff/`
 (not committed) from the final databases: the slice's and the top's ECO
-variants by default (`HANDOFF_SLICE_ODB`, `HANDOFF_TOP_ODB`). No top has been
-through the top's ECO stage yet; the views made so far came from slice run 17
-after its ECO and from top run 12's routed database, which is not closed, so
-they serve integration trials only.
+variants by default (`HANDOFF_SLICE_ODB`, `HANDOFF_TOP_ODB`). The views made so far came from slice run 17 after its ECO and from top run
+12's routed database; `make handoff` has not been run on top run 23, which is
+not closed either, so the views serve integration trials only.
 
 | view | file under `build/handoff/` | target |
 |---|---|---|

@@ -78,7 +78,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j6 -O ci` (896 s in a dry run of commit 1226c8d from a clean clone with an empty HOME, beside a twelve-thread detailed route of the top; 817 s at the last landing): the function checks of both levels
+runs `make -j6 -O ci` (804 s in a dry run of commit 453a820 from a clean clone with an empty HOME; 817 s at the last landing): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants of each level as a group of its own, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, `signoff run --early` on the placed slice, and beside them, as a

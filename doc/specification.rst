@@ -484,8 +484,8 @@ which at an aspect ratio of 1.5 gives a core of 175.4 x 116.9 um and, with a
 1.08 um margin, an outline of 177.6 x 119.1 um.
 
 The SRAMs stand against the north edge of the slice, flush with its west
-edge, as two facing pairs, MY then R0, with a 15 um channel inside each pair
-into which all SRAM pins open. The pairs span 2 x (2 x 16.72 + 15) = 96.9 um.
+edge, as two facing pairs, MY then R0, with an 18 um channel inside each pair
+into which all SRAM pins open. The pairs span 2 x (2 x 16.72 + 18) = 102.9 um.
 The buffer manager sits in the channels and below them, and the correlator bank
 fills the south band and the east part of the slice, near the ``lag_*`` pins.
 No logic lies west of the SRAM row, because a cell there could reach the first

@@ -91,11 +91,11 @@ foreach pair {{0 1} {2 3}} {
 }
 set channel_ok [expr {[llength $channels] == 2}]
 foreach gap $channels {
-  if {abs($gap - 15.0) > 0.05 || abs($gap - $::env(SRAM_CHANNEL)) > 0.05} {
+  if {abs($gap - 18.0) > 0.05 || abs($gap - $::env(SRAM_CHANNEL)) > 0.05} {
     set channel_ok 0
   }
 }
-report sram_channel $channel_ok "channels $channels um, 15 um due (setting SRAM_CHANNEL $::env(SRAM_CHANNEL))"
+report sram_channel $channel_ok "channels $channels um, 18 um due (setting SRAM_CHANNEL $::env(SRAM_CHANNEL))"
 
 # every signal pin must lie on the edge that faces the pair's channel
 set facing 1

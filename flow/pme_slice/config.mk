@@ -44,7 +44,12 @@ export MAX_ROUTING_LAYER = M5
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 
-export SRAM_CHANNEL = 15.0
+# Each channel takes every pin of its two srams (about 790 signal pins) and the logic that serves
+# them, and all of their nets leave through its south mouth. At 15 um the second channel's mouth
+# held the last markers of slice run 19's detailed route (103 after 15 passes, on M2 to M4 among
+# the correlator cells placed there); at 18 um the same netlist and settings routed to none after
+# the router's eighth pass (slice run 21).
+export SRAM_CHANNEL = 18.0
 export MACRO_PLACE_HALO = 2.0 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0

@@ -385,7 +385,6 @@ proc pme_bus::build {} {
   set index 0
   set repeaters 0
   set runs {}
-  set ends {}
   dict for {name lane} $plan {
     if {![dict exists $heights $name]} {
       continue
@@ -445,15 +444,6 @@ proc pme_bus::build {} {
     for {set k 0} {$k < $last} {incr k} {
       lappend runs [lindex $stop_nets $k 1]
     }
-    # repeaters whose input is a lane run: every stop after the first, and the drops
-    for {set k 1} {$k <= $last} {incr k} {
-      lappend ends [$block findInst bus_lane_${index}_$k]
-    }
-    dict for {k terms} $hung {
-      if {$k < $last} {
-        lappend ends [$block findInst bus_lane_${index}_${k}_drop]
-      }
-    }
     incr index
   }
   puts "bus lanes: $index nets, $repeaters repeaters, [llength $runs] runs between stops"
@@ -468,13 +458,4 @@ proc pme_bus::build {} {
   foreach net $runs {
     $net setDoNotTouch 1
   }
-  # Nor may they remove a repeater that a lane run drives: the removal joins its loads to the run.
-  # In top run 26's tree stage, on slice run 19's views, repair_timing stopped on such a move with
-  # ODB-0373 (an attempt to connect a pin to the untouchable bus_lane_2_0_net, which drives that
-  # lane's second stop and its first drop repeater). Those repeaters keep their size, and a slew
-  # at a stop's input is mended at the stop before it, which stays free only for the first stop.
-  foreach inst $ends {
-    $inst setDoNotTouch 1
-  }
-  puts "bus lanes: [llength $ends] repeaters behind a lane run untouchable"
 }

@@ -89,6 +89,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 25
+# The repairs after the tree and on the global routes remove no buffer. Removing the first stop of
+# a bus lane joins the lane's driver to the untouchable run behind it, which odb refuses: top run
+# 26's tree stage, on slice run 19's views, stopped in repair_timing with ODB-0373 (connect to
+# bus_lane_2_0_net), also with every later stop and drop repeater marked untouchable.
+export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl

@@ -8,18 +8,6 @@
 # untouchable (bus_lanes.tcl), so no buffer goes onto them; their repeaters may still be resized.
 source $::env(TOP_FLOW_DIR)/../common/eco.tcl
 eco_open $::env(TOP_SDC)
-
-# The repeaters behind a lane run are untouchable so that no repair of the earlier stages removes
-# them (bus_lanes.tcl). This stage removes no cell, and its own swaps may resize them: odb refuses
-# a new master for an untouchable instance (ODB-0368).
-set freed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch] && [string match bus_lane_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    incr freed
-  }
-}
-puts "eco: $freed bus-lane repeaters free to be resized"
 source $::env(TOP_FLOW_DIR)/signal_layers.tcl
 
 # setup to faster cells, keeping hold; then hold to slower cells, keeping setup

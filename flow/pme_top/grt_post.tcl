@@ -60,7 +60,7 @@ global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing_helper -repair_tns 20
+repair_timing_helper -repair_tns 20 -skip_buffering
 global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 global_route -end_incremental

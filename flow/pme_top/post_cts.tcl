@@ -30,6 +30,6 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+repair_timing_helper -skip_buffering
 detailed_placement
 global_connect

@@ -259,6 +259,74 @@ proc upsize_along {} {
   return [dict values $resized]
 }
 
+# registers on a branch of the clock tree
+# The tree builder can hang a register straight on a branch net, beside the leaf buffers that the
+# branch drives. In slice run 21 it hung lag_ready_q, at the south edge, on a level-2 branch whose
+# buffer stood 71 um away and drove twelve leaf buffers, and its clock pin saw 151 ps of slew at
+# TT, against 60. Each such register moves to the leaf net of the nearest leaf buffer that the same
+# branch drives, so that it stays in its subtree, behind no other gate, one buffer stage later.
+# Returns the register, the branch's buffer and the leaf's buffer, whose nets are routed again.
+proc rehang_branch_registers {} {
+  set block [ord::get_db_block]
+  set touched {}
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^BUF} [$master getName]]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend leaves $inst
+        }
+      } elseif {[[$term getMTerm] getSigType] eq "CLOCK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers $term
+      }
+    }
+    if {[llength $leaves] < 2 || ![llength $registers]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    foreach term $registers {
+      set inst [$term getInst]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $term disconnect
+      $term connect $leaf_net
+      puts "eco: [$inst getName] moved from [$net getName] to [$leaf_net getName],\
+        [format %.1f [ord::dbu_to_microns $best_distance]] um from [$best getName]"
+      lappend touched $inst $best
+      if {$driver ne "NULL"} {
+        lappend touched [$driver getInst]
+      }
+      incr moved
+    }
+  }
+  puts "eco: $moved registers moved from a branch of the clock tree to a leaf"
+  return [lsort -unique $touched]
+}
+
 # hold at macro and scan-data inputs
 # a flop that drives a macro pin directly has no slower twin (no SDF cell is swapped), so an endpoint
 # there that still misses the hold margin gets a buffer of its own in front of the pin, as long as

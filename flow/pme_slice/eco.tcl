@@ -3,6 +3,10 @@
 source $::env(SLICE_FLOW_DIR)/../common/eco.tcl
 eco_open $::env(SLICE_SDC_FILE)
 
+# registers that the tree builder hung on a branch net go to a leaf of that branch; their timing
+# changes, so this comes before every repair
+set rehung [rehang_branch_registers]
+
 # setup to faster cells, keeping hold; then hold to slower cells, keeping setup
 swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup"
 swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max "to a slower threshold voltage for hold"
@@ -24,6 +28,7 @@ swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slac
 # run 13's ECO left hold at -1.6 ps at SRAM 2's write data, which sign-off read as -1.7 ps at FF on
 # 7 pins, all driven straight from their flops; run 16's left one scan input at -0.8 ps
 lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
+lappend resized {*}$rehung
 
 eco_report
 

@@ -19,8 +19,8 @@ PME_TOP_VARS = DESIGN_CONFIG=$(PME_TOP_CONFIG) WORK_HOME=$(PME_TOP_WORK) NUM_COR
   SLICE_LIB_SS=$(PME_TOP_SLICE_DIR)/pme_slice_ss.lib \
   SLICE_LIB_FF=$(PME_TOP_SLICE_DIR)/pme_slice_ff.lib \
   $(PME_TOP_EXTRA_VARS)
-# detailed routing gets twelve threads, at a fixed count so that it repeats
-PME_TOP_ROUTE_CORES = 12
+# detailed routing gets fourteen threads, at a fixed count so that it repeats
+PME_TOP_ROUTE_CORES = 14
 
 PME_TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(PME_TOP_VARS)
 

@@ -334,21 +334,29 @@ proc rehang_branch_registers {} {
 # other macro pins earlier: in slice run 15 the second SRAM's pin on such a net missed by 1.5 ps at
 # sign-off. The search therefore runs again until no macro pin is left under the margin. The
 # scan-data input of a scan flop is treated the same way, since the swaps leave SDF cells alone.
-proc hold_buffers {margin cell} {
+proc hold_buffers {margin cell {port_margin 0.0}} {
   set added {}
   for {set round 0} {$round < 4} {incr round} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max [expr {max($margin, $port_margin)}]] {
       set pin [get_property $path endpoint]
       set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [get_property $pin direction] ne "input"} {
         continue
       }
+      set slack [get_property $path slack]
       # macro inputs, and the scan-data inputs of scan flops, which the threshold-voltage swaps
       # leave alone (slice run 16 missed hold at FF by 0.8 ps at one)
       set macro [[$inst getMaster] isBlock]
       set scan [expr {[string match SDF* [[$inst getMaster] getName]] && [get_property $pin lib_pin_name] eq "SI"}]
-      if {$macro || $scan} {
+      # and, with a margin of their own, registers that an input port reaches: their hold is taken
+      # against the mean register clock arrival, and this session read it at least 6 ps better than
+      # sign-off did in slice run 21 (job_data[7] to u_jobs/job_data_q[7], -0.16 ps at FF there,
+      # through the placement's input buffer and one hold buffer, and nothing under 5.8 ps here)
+      set start [get_full_name [get_property $path startpoint]]
+      set from_port [expr {[string first / $start] < 0 && [llength [get_ports -quiet $start]]}]
+      if {(($macro || $scan) && $slack < $margin) || ($from_port && $slack < $port_margin)} {
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
         if {$driver eq "NULL" || [lsearch -exact $added [$driver getInst]] < 0} {
           lappend pins $pin
@@ -376,7 +384,7 @@ proc hold_buffers {margin cell} {
       lappend added $buffer
     }
   }
-  puts "eco: [llength $added] hold buffers at macro and scan-data inputs in $round rounds"
+  puts "eco: [llength $added] hold buffers at macro, scan-data and port-fed inputs in $round rounds"
   return $added
 }
 

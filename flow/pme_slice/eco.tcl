@@ -27,7 +27,8 @@ swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slac
 # hold at the SRAM inputs and the scan-data inputs
 # run 13's ECO left hold at -1.6 ps at SRAM 2's write data, which sign-off read as -1.7 ps at FF on
 # 7 pins, all driven straight from their flops; run 16's left one scan input at -0.8 ps
-lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
+# and at registers that an input port reaches, with 15 ps of margin
+lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R 15.0]
 lappend resized {*}$rehung
 
 eco_report

@@ -94,8 +94,8 @@ export CTS_CLUSTER_DIAMETER = 25
 # voltages and swap pins. A removal, a new buffer or a clone at a bus-lane stop would join a pin to
 # the untouchable run behind it, which odb refuses: top run 26's tree stage, on slice run 19's
 # views, stopped in repair_timing with ODB-0373 (connect to bus_lane_2_0_net), first with every move,
-# then with buffer removal off. In top run 25 these moves had made 15 of the tree stage's 705
-# changes (646 resized cells, 40 pin swaps, 2 removals, 2 clones).
+# then with buffer removal off. In top run 25 these moves had made 19 of the tree stage's 705
+# changes (15 insertions, 2 removals and 2 clones, beside 646 resized cells and 40 pin swaps).
 export SKIP_BUFFER_REMOVAL = 1
 export SKIP_GATE_CLONING = 1
 

@@ -101,11 +101,12 @@ be analysed again.
 
 The two shares add up to the 3% of the 0.7 V supply that each rail may lose.
 The top's figure must count each slice's power, as the slice's own signed-off
-run measured it, since all of that current flows through the top's M9 to M6
-mesh. No routed top with the present grid and the slices' power counted has
-been judged yet, so the top's row below, from top run 12's grid (M8 and M9
-straps 1.6 um wide every 12.5 um, M7 every 21.6 um) with no current in the
-slices, does not show the top's share.
+run measured it (36.97 mW in slice run 21), since all of that current flows
+through the top's M9 to M6 mesh. No routed top with the present grid and the
+slices' power counted has been judged yet, so the top's share is not shown.
+The top's row below is an estimate on a placed top (``make
+pme_top-ir-estimate``, OpenROAD's static analysis with each slice's current on
+one node, which reads high); it is not a sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +117,19 @@ slices, does not show the top's share.
      - VSS
      - limit
    * - ``pme_slice``
-     - slice run 17
-     - 3.92 mV (0.56%)
-     - 4.75 mV (0.68%)
+     - slice run 21, ``signoff run``
+     - 3.73 mV (0.53%)
+     - 3.55 mV (0.51%)
      - 1.0%
-   * - ``pme_top``
-     - top run 12, no slice current
-     - 7.11 mV (1.02%)
-     - 9.01 mV (1.29%)
+   * - ``pme_top``, worst top cell
+     - top run 27 placed, estimate
+     - 7.80 mV (1.11%)
+     - 6.27 mV (0.90%)
+     - 2.0%
+   * - ``pme_top``, at a slice's lumped node
+     - top run 27 placed, estimate
+     - 19.4 mV (2.77%)
+     - 19.4 mV (2.77%)
      - 2.0%
 
 Pin positions

@@ -570,8 +570,8 @@ root and below each clock gate, and nothing above them. Each slice clock pin
 has a root of its own beside it, on the nearest leaf.
 
 Each slice's port budgets count from its own registers' mean clock arrival,
-which lies the slice's insertion delay (written with its timing views, 209.0 ps
-at SS for slice run 17) behind its pin. Every group is therefore delayed at its
+which lies the slice's insertion delay (written with its timing views, 187.5 ps
+at SS for slice run 21) behind its pin. Every group is therefore delayed at its
 root, by a chain of delay buffers, to one common arrival: the latest group
 without delay, or the latest slice pin without delay plus the slice's insertion,
 whichever is later, and each slice pin to that arrival less the insertion. The

@@ -234,6 +234,15 @@ global-route overflow, where global routing ran.
      - 1,957 (over the fourth SRAM)
      -
      - as run 19 with a soft blockage below each channel mouth (not kept)
+   * - `pme_slice run 21 <pme_slice_route.rst>`_
+     - pme_slice
+     - routed, ECO, abstract, whole sign-off run; repaired RTL
+     - -14.8 at global route, -27.8 routed, +7.8 at sign-off
+     - -215.2 routed
+     - +5.0 routed, +4.0 at sign-off (FF)
+     - 0
+     - router: 13,770 after pass 0, none after pass 7; third ECO route none after its pass 5; whole sign-off run SIGNOFF PASS
+     - SRAM channels 18 um (from 15), placement density 0.55
    * - `pme_top run 11 <pme_top_route.rst>`_
      - pme_top
      - global route, stopped in the setup repair after it

@@ -712,3 +712,129 @@ fewer cells, but the global route overflowed again over the fourth SRAM
 (1,957 overflows, 1,649 on M2), as run 18's had: the nets between the second
 channel and the logic east of the SRAM then found the mouth no cheaper than
 the SRAM. The blockage was dropped and run 19 went on.
+
+Run 21: 18 um SRAM channels
+---------------------------
+
+Run 19's markers lay among the correlator cells that the placer had put at the
+second channel's mouth (x = 62 to 84 um, y = 26 to 40 um: 108 um2 of cells on
+the 266 um2 that the SRAMs leave free there, most of them lag 1's and lag 3's
+cells and lag 3's sine table), where every net of the channel's two SRAMs and of the logic in it
+turns east. Five trials started from run 19's databases, four threads each,
+``make`` of ORFS directly on copies of its build folder with the setting on
+the command line, and were judged at global route. A count of the global
+router's guides a gcell in the mouth of the second channel (4 um either side of
+it, 6 um below and 3 um into it; the guides span neighbouring gcells, so only
+the comparison counts) came with each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - global route
+     - guides a gcell in the mouth, 95th percentile, M2 / M3 / M4 / M5
+     - outcome
+   * - run 19 (15 um channels, density 0.55)
+     - no overflow, 19.43%
+     - 24 / 23 / 15 / 13
+     - 103 markers after 15 passes
+   * - A: capacity cut by 35% on M2 to M4 in a band below each mouth
+       (``set_global_routing_region_adjustment``)
+     - the router warned of capacity underflow (GRT-0113, GRT-0114) and read
+       M3 and M4 at 262% and 340% more than their resources; stopped
+     -
+     - not kept
+   * - B: placement density 0.50
+     - no overflow, 21.16%; its repair was at -23.9 ps after 400 moves
+     -
+     - stopped once C had routed
+   * - C: SRAM channels 18 um
+     - no overflow, 19.23%; setup -14.8 ps after the stage's repair
+     - 20 / 18 / 11 / 10
+     - routed, this run
+   * - D: SRAM channels 20 um
+     - no overflow, 18.89%; setup -22.3 ps
+     - 20 / 17 / 11 / 10
+     - not routed
+   * - E: one site of padding each side of every cell, in global and
+       detailed placement
+     - 48 overflows (M3 23, M5 23)
+     -
+     - not kept
+
+Trial C became run 21: ``SRAM_CHANNEL`` = 18.0 in
+``flow/pme_slice/config.mk`` (commit a5c86a5), the specification and
+``scripts/check_slice_floorplan.tcl`` with it. The SRAM pairs now span 102.9
+um of the 175.4 um core width; the die, the pins and the supply straps did not move,
+and the abstract differs from run 17's only in where two M5 strap pins end
+(14 nm). Its folder became ``build/pme_slice``; the stamps of the stages up to
+the route were written for the committed sources, whose content the trial had
+run with, and the final, ECO and abstract stages ran with ``make
+pme_slice-abstract``.
+
+The detailed route (eight threads, 28 min, peak 15.2 GB) reached zero router
+violations after its eighth pass::
+
+    pass      0      1      2    3   4  5  6  7
+    markers 13,770 1,890 1,334 107  26  2  2  0
+
+The ECO stage ran three times on this routed database, each time from the
+route stage's result, with a whole ``signoff run --record`` after each of the
+first two:
+
+1. ECO of commit a5c86a5: setup -27.8 ps (TNS -215.2 ps) and hold +5.0 ps on
+   the routed database; 330 cells to a faster threshold voltage, 13 drivers
+   resized for slew (7 pins over 300 ps before, none after), 2 hold buffers at
+   scan-data inputs; setup 0.00 ps and hold +6.0 ps by its own reading; route
+   of 40 nets 436, 46, 45, 7, 7, 0 markers. Sign-off: SIGNOFF FAIL on clocks
+   alone (besides the pending row ``pme_slice:routing``, which it said to
+   remove): ``lag_ready_q`` saw 151.3 ps of clock slew at TT against 60. The
+   tree builder had hung that register, at the south edge, straight on a
+   level-2 branch net whose buffer stood 71 um away and drove twelve leaf
+   buffers. Hold at FF passed by 0.25 ps (``job_data[7]`` to
+   ``u_jobs/job_data_q[7]``).
+2. ECO of commit 7022cdc, which first moves every register on a branch net to
+   the leaf of the nearest buffer of that branch (``lag_ready_q`` to a leaf
+   buffer 35.0 um away, ``u_buffer/base[1][8]`` to one 5.1 um away): the same
+   swaps and buffers; route of 54 nets 509, 56, 47, 5, 5, 0. Sign-off: clocks
+   passed; SIGNOFF FAIL on slack alone, hold at FF -0.16 ps on two endpoints,
+   ``job_data[7]`` to ``u_jobs/job_data_q[7]`` the worst, which the ECO
+   session had read at +11.6 ps. A register that an input port reaches takes
+   its hold against the mean register clock arrival, and this stage's reading
+   of it is far from sign-off's.
+3. ECO of commit ff0ae5d, whose hold step also buffers a register input that
+   an input port reaches when it reads its hold under 15 ps: 5 hold buffers
+   (the 2 of before, ``job_data_q[7]`` and ``job_data_q[9]``, and
+   ``scan_in[2]`` to a scan input); setup 0.00 ps and hold +5.8 ps by its own
+   reading; route of 57 nets 561, 58, 49, 5, 5, 0 markers.
+
+The abstract of the last gives a register clock insertion of 187.5 ps at SS,
+143.0 at TT and 118.4 at FF (run 17: 209.0, 160.5, 134.0).
+
+Run 21's third whole ``signoff run --record`` (four threads, 25 min, in
+``build/pme_slice``) ended in SIGNOFF PASS, with 28 groups passed and the rest
+not applicable. Excerpt::
+
+    setup/func/SS   0.007766 ns u_correlator/data_q[4] QN to
+                                u_correlator/g_lag[3].u_lag/product_qc[16] D
+    hold/func/FF    0.003999 ns u_buffer/ram_write QN to u_buffer/g_ram[3].u_sram/u_ram/we_in
+    hold/func/SS    0.014764 ns cap_data[4] to cap_data_q[4] D
+    output_hold/func/FF 0.034457 ns u_correlator/u_power/lag_data_q[3] QN to lag_data[3]
+    slew/func/TT    56.659 ps (at most 60) u_correlator/g_lag[2].u_lag/rotated_q[11] CLK
+    port_skew/func/FF/clk 0.034866 ns (at most 0.050863), lag_ready_q at 0.1626, mean 0.1277
+    drop/VDD        0.53229 %   3.73 mV at sram_clock_buffer_0
+    drop/VSS        0.50743 %   3.55 mV at sram_clock_buffer_0
+    power           36.97 mW (TT, the workload run)
+    mutants         26 of 30 (86.7%), control 19 of 20 (95%)
+
+DRC ran on 44 of the die's 216 windows, as the command samples them. The
+register moved to a leaf is now the latest port register (``lag_ready_q``, 35
+ps after the mean at FF, against a bar of 50.9 ps). ``make
+pme_slice-check-final`` on run 21 passed every item (channels 18.00 and 18.00
+um, utilization 52.9%, SLVT 4.1% of 39,571 cells) and failed on run 19's
+database (``sram_channel``: channels 15.00 and 15.00 um, 18 um due).
+``views/`` now holds run 21's views (``make pme_slice-views``).
+
+Run 21, routed, after the ECO (``make pme_slice-picture-routed``):
+
+.. image:: pme_slice_route_21.png

@@ -364,7 +364,11 @@ proc pme_bus::repeater {name input x y {master ""}} {
 proc pme_bus::remove_placer_buffers {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^place\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    # the placer names a buffer inside a module after that module (u_arbiter/place7314). Top runs
+    # 26 and 27 kept 968 and 360 of those, and in run 27 the nets from some of them to far loads
+    # got lanes, so that an arbiter path ran out over the slices and back (-438 ps after the tree
+    # stage's repair)
+    if {[regexp {(^|/)place\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
       lappend names [$inst getName]
     }
   }

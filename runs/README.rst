@@ -369,3 +369,21 @@ global-route overflow, where global routing ran.
      - 0
      - 26,055 after the one pass
      - 824.2 x 254.6 um; bus lanes with the shortest nets left in the channel beyond a row's slots (623 nets, 1,954 repeaters); grid estimate with the slices' power
+   * - `pme_top run 26 <pme_top_route.rst>`_
+     - pme_top
+     - global route, detailed route stopped in its second pass; repaired RTL on slice run 19's views, not a sign-off candidate
+     - -201.4 after the tree, +0.06 after its repair; +1.5 on the global routes after repair
+     - 0 on the global routes
+     - +10.0 on the global routes
+     - 0
+     - 25,876 after pass 0
+     - setup repairs by sizing, threshold voltage and pin swaps only (ODB-0373 at a lane stop otherwise)
+   * - `pme_top run 27 <pme_top_route.rst>`_
+     - pme_top
+     - tree stage, three placements; repaired RTL on slice run 21's views
+     - -432.1, -413.3 and -545.0 (stopped) after the tree stage's repair
+     -
+     -
+     -
+     -
+     - placer buffers inside modules gave lanes to module nets (fixed: none kept); the arbiter's copy enables buffered as chains of 30 stages (open)

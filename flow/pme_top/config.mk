@@ -76,6 +76,11 @@ export ENABLE_DPO = 0
 # the routability mode of the global placer read the channels as overflowing, inflated the cells
 # by 68% and diverged (GPL-0307), so congestion is judged by a global route of the placed top instead
 export GPL_ROUTABILITY_DRIVEN = 0
+# The timing-driven global placer keeps none of its buffers, so the bus-lane step plans on the
+# synthesized nets. In top run 27 it had kept buffers inside the combiners that remove_buffers left
+# in place, and their nets got lanes from the middle of the die: after the tree stage's repair
+# setup stood at -413.3 ps at a combiner's job_windows register.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl

@@ -29,7 +29,7 @@ PME_TOP_SYNTH_INPUTS = $(PME_TOP_RTL) constraints/pme_top_func.sdc flow/pme_top/
 PME_TOP_FLOORPLAN_INPUTS = $(PME_TOP_STAMPS)/synth $(foreach hook,pins scan slices fences pdn,flow/pme_top/$(hook).tcl)
 PME_TOP_PLACE_INPUTS = $(PME_TOP_STAMPS)/floorplan flow/pme_top/global_place_pre.tcl flow/pme_top/global_place_post.tcl \
   flow/pme_top/bus_lanes.tcl flow/pme_top/west_spread.tcl \
-  flow/pme_top/scan_chains.tcl flow/pme_top/detail_place_pre.tcl flow/common/scan_stitch.tcl
+  flow/pme_top/scan_chains.tcl flow/pme_top/resize_pre.tcl flow/pme_top/detail_place_pre.tcl flow/common/scan_stitch.tcl
 PME_TOP_CTS_INPUTS = $(PME_TOP_STAMPS)/place flow/pme_top/clock_plan.tcl flow/pme_top/cts_pre.tcl flow/pme_top/post_cts.tcl \
   $(PME_TOP_SLICE_DIR)/pme_slice_ss.insertion
 PME_TOP_GRT_INPUTS = $(PME_TOP_STAMPS)/cts flow/pme_top/clock_plan.tcl flow/pme_top/grt_pre.tcl flow/pme_top/grt_post.tcl \

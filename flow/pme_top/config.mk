@@ -84,6 +84,7 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_pre.tcl
 export HOLD_SLACK_MARGIN = 10
 

@@ -76,7 +76,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j6 -O ci` (808 s in a dry run of commit 80a222e from a clean clone with an empty HOME; 803 s at the last landing): the function checks of both levels
+runs `make -j6 -O ci` (810 s in a dry run of commit a358afd from a clean clone with an empty HOME; 835 s at the last landing): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants of each level as a group of its own, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, `signoff run --early` on the placed slice, and beside them, as a

@@ -22,10 +22,12 @@ zero router violations, and its whole `signoff run` ended in SIGNOFF PASS.
 `views/` holds its views, with which CI synthesizes the top. No top of the
 repaired RTL is routed yet. Top run 27, the new top layout on those views with
 the denser M7 to M9 grid for the slices' current, missed setup at its tree
-stage by 413 to 545 ps in three placements. In the last, with lanes on
-synthesized nets only, the placement's repair had buffered the arbiter's two
-copy-enable nets (about 220 and 320 loads) as chains of 30 buffers in series;
-a tree for those nets is the top's next step (runs/pme_top_route.rst). Top
+stage by 413 to 545 ps in three placements; in the last, the placement's
+repair had buffered the arbiter's two copy-enable nets (about 220 and 320
+loads) as chains of 30 buffers in series. With buffer trees by gain ahead of
+that repair, now in the flow, a trial read -333.5 ps after the tree stage's
+repair, on the core reset's path across the die; no top of the repaired RTL
+has reached global route on slice run 21's views (runs/pme_top_route.rst). Top
 run 23, of the RTL before the repairs and slice run 17, was the first top routed
 to zero router violations; after its ECO stage it passed routing, LVS, clocks,
 placement, grid and macros and was open on slack (setup -2.7 ps, hold -60.0 ps

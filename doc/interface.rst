@@ -14,9 +14,11 @@ Every functional input of the top except ``rpt_ready`` is registered at the
 pin, and every output comes from a register. ``rpt_ready`` reaches the enable of
 the egress output register through two gates, so that the register reloads in
 the cycle in which its beat is taken. The egress passes its take to the
-combiner through a register, so the beats of one carrier leave at most every
-second cycle, and a four-beat report takes seven cycles with ``rpt_ready``
-high. The beats of the two carriers can alternate.
+combiner through a register, and the combiner offers a report's next beat once
+the egress has loaded the one before. With ``rpt_ready`` held high the beats of
+one carrier leave every second cycle, so a four-beat report takes seven cycles.
+After a beat that waited on the port, the next beat of its report can leave in
+the next cycle. The beats of the two carriers can alternate.
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,25 @@
 #   on M2 to M4 took 55 to 64 ps each at slews of 170 to 190 ps; with the 2,333 nets of 60 um or
 #   more in the clock layers, the same netlist went from -76.8 ps (TNS -3,485.7 ps) to -43.4 ps
 #   (TNS -185.5 ps) without any repair. M5 to M7 carried 10.7%, 17.5% and 0.7% of their tracks.
+# - every net of a long-wire repeater chain (repeaters named wire<n>, inserted by repair_design) whose
+#   pins span at least chain_span um. The chain cuts one long net into pieces of 35 to 55 um, each
+#   under min_span: on top run 28's global-route database the worst setup path (-80.3 ps) ran from
+#   an east combiner to the arbiter in the west strip through 17 such repeaters, 770 ps, with every
+#   piece on M2 to M4.
 namespace eval pme_layers {
   variable min_span 60.0
+  variable chain_span 20.0
   variable promoted {}
+}
+
+# a net that a long-wire repeater drives or loads
+proc pme_layers::chain_piece {net} {
+  foreach term [$net getITerms] {
+    if {[regexp {^wire\d+$} [[$term getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc pme_layers::lane_run {net} {
@@ -45,9 +61,12 @@ proc pme_layers::span {net} {
 proc pme_layers::promote {} {
   variable min_span
   variable promoted
+  variable chain_span
   set limit [ord::microns_to_dbu $min_span]
+  set chain_limit [ord::microns_to_dbu $chain_span]
   set lanes 0
   set long 0
+  set pieces 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
       continue
@@ -60,13 +79,16 @@ proc pme_layers::promote {} {
       incr lanes
     } elseif {[span $net] >= $limit} {
       incr long
+    } elseif {[span $net] >= $chain_limit && [chain_piece $net]} {
+      incr pieces
     } else {
       continue
     }
     $net setSigType CLOCK
     lappend promoted [$net getName]
   }
-  puts "signal layers: $lanes lane runs and $long nets of $min_span um or more routed in the clock layers"
+  puts "signal layers: $lanes lane runs, $long nets of $min_span um or more and $pieces repeater-chain\
+    pieces of $chain_span um or more routed in the clock layers"
 }
 
 # the promoted nets that the repairs left are signal nets again

@@ -100,13 +100,11 @@ be analysed again.
      - 200 (two or three straps under each pad)
 
 The two shares add up to the 3% of the 0.7 V supply that each rail may lose.
-The top's figure must count each slice's power, as the slice's own signed-off
-run measured it (36.97 mW in slice run 21), since all of that current flows
-through the top's M9 to M6 mesh. No routed top with the present grid and the
-slices' power counted has been judged yet, so the top's share is not shown.
-The top's row below is an estimate on a placed top (``make
-pme_top-ir-estimate``, OpenROAD's static analysis with each slice's current on
-one node, which reads high); it is not a sign-off figure.
+The top's figure counts each slice's power, as the slice's own signed-off run
+measured it (36.97 mW in slice run 21), since all of that current flows through
+the top's M9 to M6 mesh. With it, the top misses its share: the drop is at the
+slices' supply nodes, while the top's own cells lose at most 0.61%. The top's
+share is therefore not met with the present grid and bump model.
 
 .. list-table::
    :header-rows: 1
@@ -121,15 +119,15 @@ one node, which reads high); it is not a sign-off figure.
      - 3.73 mV (0.53%)
      - 3.55 mV (0.51%)
      - 1.0%
-   * - ``pme_top``, worst top cell
-     - top run 27 placed, estimate
-     - 7.80 mV (1.11%)
-     - 6.27 mV (0.90%)
+   * - ``pme_top``, worst point (a slice's supply node)
+     - top run 28's final stage, ``signoff run --only ir,power``
+     - 19.6 mV (2.80%)
+     - 19.6 mV (2.80%)
      - 2.0%
-   * - ``pme_top``, at a slice's lumped node
-     - top run 27 placed, estimate
-     - 19.4 mV (2.77%)
-     - 19.4 mV (2.77%)
+   * - ``pme_top``, worst top cell
+     - the same run's voltage files
+     - 4.28 mV (0.61%)
+     - 3.42 mV (0.49%)
      - 2.0%
 
 Pin positions

@@ -387,3 +387,12 @@ global-route overflow, where global routing ran.
      -
      -
      - placer buffers inside modules gave lanes to module nets (fixed: none kept); the arbiter's copy enables buffered as chains of 30 stages (open)
+   * - `pme_top run 28 <pme_top_route.rst>`_
+     - pme_top
+     - routed and final stage; ECO stage stopped in its route (DRT-1231); repaired RTL on slice run 21's views
+     - -35.3 on the global routes after repair; -138.3 at sign-off (final stage, signoff run --only slack)
+     - -255.8 on the global routes; -3,597 at sign-off
+     - -44.7 at FF at sign-off (+3.4 on the global routes)
+     - 0
+     - 0 after seven passes
+     - IR with the slices' current 2.80% on each rail (open); slew 120 pins over at SS (open); clocks pass

@@ -10,29 +10,29 @@ slice per receive antenna and carrier.
 
 ![routed pme_slice, run 21](runs/pme_slice_route_21.png)
 
-![routed pme_top, run 23](runs/pme_top_route_23.png)
+![routed pme_top, run 28](runs/pme_top_route_28.png)
 
 The design is **not signed off**: the slice is, the top is not. Five faults
 at resets, at the report port and in the slice's replay of passes of one RE
 were repaired in the RTL of both levels (commits 09ae509 and aca2d73, each with
 a bench test that fails on the RTL before it). Slice run 21 is the first
-layout of the repaired slice: with 18 um SRAM channels (15 um before, whose
-second channel's mouth kept slice run 19's router at 103 markers) it routed to
-zero router violations, and its whole `signoff run` ended in SIGNOFF PASS.
-`views/` holds its views, with which CI synthesizes the top. No top of the
-repaired RTL is routed yet. Top run 27, the new top layout on those views with
-the denser M7 to M9 grid for the slices' current, missed setup at its tree
-stage by 413 to 545 ps in three placements; in the last, the placement's
-repair had buffered the arbiter's two copy-enable nets (about 220 and 320
-loads) as chains of 30 buffers in series. With buffer trees by gain ahead of
-that repair, now in the flow, a trial read -333.5 ps after the tree stage's
-repair, on the core reset's path across the die; no top of the repaired RTL
-has reached global route on slice run 21's views (runs/pme_top_route.rst). Top
-run 23, of the RTL before the repairs and slice run 17, was the first top routed
-to zero router violations; after its ECO stage it passed routing, LVS, clocks,
-placement, grid and macros and was open on slack (setup -2.7 ps, hold -60.0 ps
-at FF between the register file's `aclk` registers and the `clk` arbiter) and on
-64 slew pins. Every open item is listed in `signoff/pending` with its figure.
+layout of the repaired slice: with 18 um SRAM channels it routed to zero
+router violations, and its whole `signoff run` ended in SIGNOFF PASS.
+`views/` holds its views, with which CI synthesizes the top. Top run 28 is the
+first top of the repaired RTL on those views that is routed: zero router
+violations after seven passes, with long-wire repeater chains sent to the
+upper layers at global route. It is open on three items. Setup misses by up
+to 138 ps at SS on the paths that cross the die in one cycle (core reset to
+the east combiners, a finished job's number to the arbiter, the job channel
+to one station), which read about 100 ps better on the global routes; hold
+misses by up to 44.7 ps at FF from the register file's `aclk` configuration
+registers to `clk` registers, since `clk`'s distribution came 30 to 45 ps later
+once routed while `aclk`'s did not; and the static drop with the slices'
+current counted is 2.80% on each rail against the top's 2.0% share, almost
+all of it in the feed of the slices (the top's own cells drop at most 0.61%).
+Its ECO stage stopped in its route (DRT-1231), so the figures are of its final
+stage, from `signoff run --only` (runs/pme_top_route.rst). Every open item is listed in `signoff/pending`
+with its figure.
 
 The RTL is frozen at commit e0f8100. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, as the
@@ -41,15 +41,14 @@ repairs of commits 09ae509 and aca2d73 name theirs.
 ## Targets
 
 Figures come from the runs named; CI figures from the last landing. Slice run
-21 is of the repaired RTL; top runs 12 and 23 are of the RTL before the repairs
-of commits 09ae509 and aca2d73, and no top of the repaired RTL has reached
-sign-off yet.
+21 and top run 28 are of the repaired RTL; top runs 12 and 23 are of the RTL
+before the repairs of commits 09ae509 and aca2d73.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, pme_slice | 983.04 MHz (1017.25 ps) at SS with OCV | setup met at SS, TT and FF in both modes (worst +7.8 ps at SS); hold met (worst +4.0 ps at FF) | slice run 21 after its ECO, whole `signoff run` (SIGNOFF PASS) |
-| clock, pme_top | as above | setup -2.7 ps at SS on 1 endpoint; hold -60.0 ps at FF on 413 endpoints (register file to arbiter), -21.4 ps at TT, -3.3 ps at SS; output hold at `rpt_data` met (open) | top run 23 after its ECO stage, `signoff run --only slack`; before the ECO -52.9 ps and -69.4 ps |
-| slew, every pin | at most 320 ps | slice none over at SS, TT and FF (worst 313.4 ps at SS); top 64 pins over at SS, worst 510.8 ps at a bus-lane repeater input (open) | slice run 21 whole run; top run 23 after its ECO, `signoff run --only electrical` |
+| clock, pme_top | as above | setup -138.3 ps at SS on 144 of 16,737 endpoints, on paths that cross the die in one cycle; hold -44.7 ps at FF on 409 endpoints (register file's `aclk` registers to `clk` registers), met at TT and SS (open) | top run 28's final stage, `signoff run --only slack,clocks,electrical` (runs/pme_top_route.rst) |
+| slew, every pin | at most 320 ps | slice none over at SS, TT and FF (worst 313.4 ps at SS); top 120 pins over at SS (52 at TT, 45 at FF), worst 494.0 ps at a bus-lane repeater input (open) | slice run 21 whole run; top run 28's final stage, `signoff run --only electrical` |
 | pass of 6,552 REs, report to report | at most 6,700 cycles | 6,552 | `+test=workload` of `signoff run --only bench` |
 | ingress latency, pins to every capture register | at most 5, equal | 4 for all eight slices, on RTL, on the synthesized pair, on the synthesized top with the routed slice and on the routed pair | `make latency` on RTL; `scripts/latency_netlists.sh synth` on top run 10 and slice run 12; `slice_final` on top run 12's synthesized netlist and slice run 17; `final` on top run 12's and slice run 17's routed netlists (9,144 s with its build) |
 | report latency, west-most slice to report pins | at most 5 | 5, on RTL and on the same netlist pairs | as above |
@@ -59,12 +58,12 @@ sign-off yet.
 | top outline | about 3:1, channels at most 12 um | 808.2 x 254.6 um (3.17) in run 12; 824.2 x 254.6 um (3.24) with the 56 um west strip of run 13; channels 11.95 um and 11.88 um, every floorplan item met in both | `make check-targets` on top run 12; `make pme_top-check` on top run 13 as placed |
 | die area | slice at most 21,500 um2, top at most 212,000 um2 (the specification's limits) | slice 21,141 um2; top 209,852 um2 (824.208 x 254.61 um, runs 13 and 14) | slice run 21, whole `signoff run` with `--record` (SIGNOFF PASS); top from the outline of its configuration |
 | SLVT share | at most 28% | slice 4.1% routed (1,641 of 39,571 cells, slice run 21); top 0.5% routed, whole design 2.7% (9,725 of 362,467 cells, slice run 17 and top run 12) | `make pme_slice-check-final` on slice run 21; `make check-targets` on slice run 17 and top run 12 |
-| static IR drop | 1.0% slice, 2.0% top | slice worst 3.73 mV on VDD and 3.55 mV on VSS (0.53% and 0.51% of 0.7 V), fed at the top's via stacks on its M5 straps (slice run 21); top not shown (open): no routed top has been judged with the slices' current. An estimate on top run 27's placement with slice run 21's 36.97 mW a slice read 7.80 mV (1.11%) at the worst top cell on VDD and 6.27 mV on VSS, and 19.4 mV (2.77%) where it puts a slice's whole current on one node; top run 12's sign-off figure (7.11 and 9.01 mV) counted no current in the slices and is of the older grid | slice run 21, `signoff run` ir check; `make pme_top-ir-estimate` on top run 27 (runs/pme_top_route.rst) |
+| static IR drop | 1.0% slice, 2.0% top | slice worst 3.73 mV on VDD and 3.55 mV on VSS (0.53% and 0.51% of 0.7 V), fed at the top's via stacks on its M5 straps (slice run 21); top 19.6 mV (2.80%) on VDD at `u_slice_1` and 19.6 mV (2.80%) on VSS at `u_slice_0` with each slice's 36.97 mW counted (open); the top's own cells drop at most 4.28 mV (0.61%) on VDD and 3.42 mV on VSS | slice run 21, `signoff run` ir check; top run 28's final stage, `signoff run --only ir,power` (runs/pme_top_route.rst) |
 | slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 21, `signoff run` |
 | top DRC, LVS, routing | no marker beyond a stock block's | routing passed (every rule item) and LVS passed (no short, no open) on top run 23 after its ECO; the router left 0 violations. DRC of run 23 not yet run (open); top run 12: DRC 18 of 21 rule items failed | top run 23, `signoff run --only routing,lvs`; top run 12 whole run |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
 | mutants | 85% of 30, 70% of 20 in control | slice passed with 26 of 30 and 19 of 20; top passed with 26 of 30 and 17 of 20 | whole `signoff run` of slice run 21 and of top run 12 |
-| top clocks | port register skew within 5% of the period, clock slew at most 60 ps at TT | passed at every corner in both modes (before the ECO: port register skew at most 31.1 ps, clock slew 46.7 ps at TT) | top run 23 after its ECO, `signoff run --only clocks` |
+| top clocks | port register skew within 5% of the period, clock slew at most 60 ps at TT | passed at every corner in both modes: port register skew at most 21.9 ps on `clk` and 31.2 ps on `aclk` (SS), clock slew 49.5 ps at TT | top run 28's final stage, `signoff run --only clocks` |
 | bus plan | every bus within its bound | every bus within its bound: ingress 4 cycles into every slice, lag streams 5, from the routed top | `make bus-plan` on top run 12, runs/pme_top_bus_plan.rst |
 
 ## Tools
@@ -99,8 +98,8 @@ them failed. It takes hours and runs outside CI. The other own checks are
 `make handoff` writes the views for chip integration into `build/handoff/`
 (not committed) from the final databases: the slice's and the top's ECO
 variants by default (`HANDOFF_SLICE_ODB`, `HANDOFF_TOP_ODB`). The views made so far came from slice run 17 after its ECO and from top run
-12's routed database; `make handoff` has not been run on top run 23, which is
-not closed either, so the views serve integration trials only.
+12's routed database; `make handoff` has not been run on top run 28, which is
+not closed and has no ECO database, so the views serve integration trials only.
 
 | view | file under `build/handoff/` | target |
 |---|---|---|

@@ -60,7 +60,7 @@ before the repairs of commits 09ae509 and aca2d73.
 | SLVT share | at most 28% | slice 4.1% routed (1,641 of 39,571 cells, slice run 21); top 0.5% routed, whole design 2.7% (9,725 of 362,467 cells, slice run 17 and top run 12) | `make pme_slice-check-final` on slice run 21; `make check-targets` on slice run 17 and top run 12 |
 | static IR drop | 1.0% slice, 2.0% top | slice worst 3.73 mV on VDD and 3.55 mV on VSS (0.53% and 0.51% of 0.7 V), fed at the top's via stacks on its M5 straps (slice run 21); top 19.6 mV (2.80%) on VDD at `u_slice_1` and 19.6 mV (2.80%) on VSS at `u_slice_0` with each slice's 36.97 mW counted (open); the top's own cells drop at most 4.28 mV (0.61%) on VDD and 3.42 mV on VSS | slice run 21, `signoff run` ir check; top run 28's final stage, `signoff run --only ir,power` (runs/pme_top_route.rst) |
 | slice DRC, LVS, routing | no marker beyond a stock block's | passed (DRC on 44 of the die's 216 windows, as the command samples them) | slice run 21, `signoff run` |
-| top DRC, LVS, routing | no marker beyond a stock block's | routing passed (every rule item) and LVS passed (no short, no open) on top run 23 after its ECO; the router left 0 violations. DRC of run 23 not yet run (open); top run 12: DRC 18 of 21 rule items failed | top run 23, `signoff run --only routing,lvs`; top run 12 whole run |
+| top DRC, LVS, routing | no marker beyond a stock block's | routing passed (every rule item) and LVS passed (every pin and port on its net) on top run 28's final stage, which the router left with 0 violations; placement, grid and macros passed too. DRC of run 28 not yet run (open); top run 12: DRC 18 of 21 rule items failed | top run 28, `signoff run --only routing,lvs,placement,macros,grid`; top run 12 whole run |
 | coverage, lines and branches | at least 90% | passed at both levels (top 98.9% and 98.0%) | `signoff run --only coverage` in CI |
 | mutants | 85% of 30, 70% of 20 in control | slice passed with 26 of 30 and 19 of 20; top passed with 26 of 30 and 17 of 20 | whole `signoff run` of slice run 21 and of top run 12 |
 | top clocks | port register skew within 5% of the period, clock slew at most 60 ps at TT | passed at every corner in both modes: port register skew at most 21.9 ps on `clk` and 31.2 ps on `aclk` (SS), clock slew 49.5 ps at TT | top run 28's final stage, `signoff run --only clocks` |
@@ -77,7 +77,7 @@ package `rumur`.
 
     bash .ci/run
 
-runs `make -j6 -O ci` (810 s in a dry run of commit a358afd from a clean clone with an empty HOME; 835 s at the last landing): the function checks of both levels
+runs `make -j6 -O ci` (1,020 s in a dry run of commit 79dc837 from a clean clone with an empty HOME; 838 s at the last landing): the function checks of both levels
 (`signoff run --only lock,design,bench`), coverage and mutants of each level as a group of its own, the latency
 script, the slice flow through placement with its floorplan and placement
 checks, `signoff run --early` on the placed slice, and beside them, as a

@@ -11,13 +11,80 @@ source $::env(TOP_FLOW_DIR)/../common/eco.tcl
 eco_open $::env(TOP_SDC)
 source $::env(TOP_FLOW_DIR)/signal_layers.tcl
 
+# a later clock at the arbiter's program registers
+# The arbiter copies a job's program into a gated register of 112 bits for each carrier. Its data
+# come through the copy select, which fans out to every bit of all sixteen programs; on top run 30's
+# final stage it missed setup by 22.0 ps at SS there, while every path from those registers kept
+# 171.9 ps and the gates' enables 432 ps. A delay stage on each gated clock, behind its gate, takes
+# the capture later, stage by stage, until the registers' inputs have target of setup slack, as
+# long as the paths from the registers keep launch_floor. The hold that this costs at the same
+# inputs, from the register file's aclk configuration registers, is mended by the hold buffers
+# below, off the copy select's path.
+proc delay_gated_clocks {gates registers cell target launch_floor max_stages} {
+  set cells {}
+  foreach register [get_cells -hierarchical $registers] {
+    if {[regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
+      lappend cells $register
+    }
+  }
+  set inputs [get_pins -of_objects $cells -filter "lib_pin_name==D"]
+  set outputs [get_pins -of_objects $cells -filter "direction==output"]
+  puts "eco: [llength $cells] registers, [llength $inputs] data inputs and [llength $outputs] outputs in $registers"
+  if {![llength $inputs] || ![llength $outputs]} {
+    error "eco: no registers match $registers"
+  }
+  set added {}
+  for {set stage 0} {1} {incr stage} {
+    set capture [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_max }]]
+    set launch [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    puts [format "eco: gated clock stage %d, worst setup %.1f ps into the registers, %.1f ps from them" \
+      $stage $capture $launch]
+    if {$capture >= $target || $stage >= $max_stages || $launch < $launch_floor} {
+      break
+    }
+    foreach name $gates {
+      set gate [db_inst $name]
+      if {$gate eq "NULL"} {
+        error "eco: no clock gate $name"
+      }
+      set net [[$gate findITerm GCLK] getNet]
+      set loads {}
+      set load_terms {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads [sta_pin $term]
+          lappend load_terms $term
+        }
+      }
+      set buffer eco_clock_delay_[llength $added]
+      lassign [[$gate findITerm GCLK] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set inst [[[[lindex $load_terms 0] getNet] getFirstOutput] getInst]
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+          [$term getNet] setSigType CLOCK
+        }
+      }
+      lappend added $inst
+    }
+  }
+  if {$launch < $launch_floor} {
+    error "eco: the delayed gated clocks leave [format %.1f $launch] ps from the registers"
+  }
+  puts "eco: [llength $added] delay stages on the gated clocks of $registers"
+  return $added
+}
+set resized [delay_gated_clocks {u_arbiter/carrier[0].u_program/u_clock_gate/u_cell u_arbiter/carrier[1].u_program/u_clock_gate/u_cell} \
+  {u_arbiter/carrier*.u_program/q*} BUFx4_ASAP7_75t_R 12.0 60.0 4]
+
 # setup to faster cells, keeping hold; then hold to slower cells, keeping setup
 swap_along slack_max {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} slack_min "to a faster threshold voltage for setup"
 swap_along slack_min {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} slack_max "to a slower threshold voltage for hold"
 
 # slew: the target keeps 20 ps under the 320 ps limit for the new wires
 set slew_before [sta::max_slew_violation_count]
-set resized [repair_slew 300.0]
+lappend resized {*}[repair_slew 300.0]
 puts "eco: pins over the slew limit $slew_before before, [sta::max_slew_violation_count] after"
 
 # setup once more, by size and then by threshold voltage, since a stronger driver loads the stage
@@ -138,9 +205,60 @@ lappend resized {*}[hold_buffers 5.0 BUFx2_ASAP7_75t_R]
 # hold at every other register input that still misses after the swaps
 # The swaps slow a path's own cells, and a path whose cells are already at the slowest threshold
 # voltage, such as the register file's aclk configuration registers straight into clk registers
-# at FF, keeps its miss. Such an input gets buffers of its own in front of the pin, one after
-# another, until its hold slack reaches the margin; a further buffer goes in only while the pin
-# keeps setup_room of setup slack, about one buffer's delay at SS above the 5 ps floor.
+# at FF, keeps its miss. Such an input gets buffers, one after another, until its hold slack
+# reaches the margin. Each buffer goes in front of the pin on the input's worst hold path that lies
+# nearest the input and still has setup_room of setup slack through it, about one buffer's delay at
+# SS above the 5 ps floor: the input itself where it has that room, else a pin further back, found
+# by following the worst hold slack from each gate's output to its inputs. So an input whose setup
+# is short, such as an arbiter program bit, which the copy select reaches late, takes its buffers on
+# the branch of the configuration data, which only the hold path uses.
+proc hold_insertion_pin {pin setup_room} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+    set setup [get_property $pin slack_max]
+    # a pin on an untouchable lane net takes no buffer
+    if {![$net isDoNotTouch] && ($setup eq "INF" || $setup >= $setup_room)} {
+      return $pin
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]} {
+      return ""
+    }
+    set next ""
+    set worst ""
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set candidate [sta_pin $input]
+      if {$candidate eq ""} {
+        continue
+      }
+      set hold [get_property $candidate slack_min]
+      if {$hold ne "INF" && ($worst eq "" || $hold < $worst)} {
+        set worst $hold
+        set next $candidate
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set pin $next
+  }
+  return ""
+}
 proc chain_hold_buffers {margin cell setup_room max_stages} {
   set added {}
   set pins {}
@@ -150,42 +268,44 @@ proc chain_hold_buffers {margin cell setup_room max_stages} {
     if {$inst eq "NULL" || [get_property $pin direction] ne "input" || [[$inst getMaster] isBlock]} {
       continue
     }
-    # a pin on an untouchable lane net takes no buffer
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} {
-      continue
-    }
     lappend pins $pin
   }
   set short {}
+  set behind 0
   foreach pin $pins {
-    set term [sta::sta_to_db_pin $pin]
     set before [get_property $pin slack_min]
     set stages 0
     while {[get_property $pin slack_min] < $margin && $stages < $max_stages} {
-      if {[get_property $pin slack_max] < $setup_room} {
+      set at [hold_insertion_pin $pin $setup_room]
+      if {$at eq ""} {
         break
       }
+      set term [sta::sta_to_db_pin $at]
       set name eco_chain_[llength $added]
       lassign [$term getAvgXY] found x y
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+      insert_buffer -buffer_cell $cell -load_pins [list $at] -buffer_name $name -net_name ${name}_net \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       lappend added [[[$term getNet] getFirstOutput] getInst]
       incr stages
-      if {[get_property $pin slack_max] < 5.0} {
-        error "eco: the hold buffer $name at [get_full_name $pin] takes its setup slack under 5 ps"
+      if {$at ne $pin} {
+        incr behind
+        puts "eco: hold buffer $name at [get_full_name $at], behind [get_full_name $pin]"
+      }
+      if {[get_property $at slack_max] < 5.0 || [get_property $pin slack_max] < 5.0} {
+        error "eco: the hold buffer $name at [get_full_name $at] takes setup slack under 5 ps"
       }
     }
-    puts [format "eco: %d hold buffers at %s, hold slack %.1f ps before, %.1f ps after, setup %.1f ps" \
+    puts [format "eco: %d hold buffers for %s, hold slack %.1f ps before, %.1f ps after, setup %.1f ps" \
       $stages [get_full_name $pin] $before [get_property $pin slack_min] [get_property $pin slack_max]]
     if {[get_property $pin slack_min] < $margin} {
       lappend short [get_full_name $pin]
     }
   }
-  puts "eco: [llength $added] hold buffers at [llength $pins] register inputs, [llength $short] still under $margin ps"
+  puts "eco: [llength $added] hold buffers for [llength $pins] register inputs ($behind of them further back on the\
+    path), [llength $short] inputs still under $margin ps"
   return $added
 }
-lappend resized {*}[chain_hold_buffers 5.0 BUFx2_ASAP7_75t_R 35.0 4]
+lappend resized {*}[chain_hold_buffers 5.0 BUFx2_ASAP7_75t_R 35.0 8]
 
 eco_report
 

@@ -100,7 +100,7 @@ pme_top-final: pme_top-route
 # flow variant eco, whose final report and GDS the flow writes as for the base
 PME_TOP_BASE = $(PME_TOP_WORK)/results/asap7/pme_top/base
 PME_TOP_ECO = $(PME_TOP_WORK)/results/asap7/pme_top/eco
-PME_TOP_ECO_INPUTS = $(PME_TOP_STAMPS)/final flow/pme_top/eco.tcl flow/common/eco.tcl flow/pme_top/signal_layers.tcl flow/pme_top/grt_pre.tcl
+PME_TOP_ECO_INPUTS = $(PME_TOP_STAMPS)/final flow/pme_top/eco.tcl flow/pme_top/eco_pin_access.txt flow/common/eco.tcl flow/pme_top/signal_layers.tcl flow/pme_top/grt_pre.tcl
 
 .PHONY: pme_top-eco
 pme_top-eco: pme_top-final

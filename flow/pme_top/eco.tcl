@@ -311,33 +311,59 @@ eco_report
 
 # The detailed router stops with DRT-1231 when a pin beside the legalized cells has no access point
 # left among the routed wires: top run 28's ECO stopped so in its second pass, at
-# u_registers/job[14].u_config0/lane[0].bits[4]/SE, on a net that the ECO had not touched. The
-# wires of every net on that pin's cell are then taken away, routed globally again, and the
-# detailed route starts again, at most five times.
+# u_registers/job[14].u_config0/lane[0].bits[4]/SE, on a net that the ECO had not touched, and
+# run 30's second ECO in its third pass, an hour in, at that pin and at
+# carrier[0].u_window/slot_count[1]/SE. The wires of every net on the cell of each pin that the
+# error names are then taken away, routed globally again, and the detailed route starts again, at
+# most five times. The pins that a route of this layout has named so far are listed in
+# eco_pin_access.txt, whose cells' nets lose their wires before the first route; a pin whose cell
+# is not in the database is skipped there, so that the list does no harm to another layout.
+proc pin_access_cell {pin} {
+  return [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+}
+set file [open $::env(TOP_FLOW_DIR)/eco_pin_access.txt]
+foreach line [split [read $file] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match #* $pin]} {
+    continue
+  }
+  set cell [pin_access_cell $pin]
+  if {$cell eq "NULL"} {
+    puts "eco: no cell for the listed pin $pin in this database"
+    continue
+  }
+  lappend resized $cell
+  puts "eco: the nets of [$cell getName] routed again, since a route of this layout found no access point at $pin"
+}
+close $file
 rename detailed_route eco_detailed_route_once
 proc detailed_route {args} {
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -variable output [list eco_detailed_route_once {*}$args]} message]} {
       return
     }
-    if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    set pins [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set pin }]]
+    if {$attempt > 5 || ![llength $pins]} {
       error $message
-    }
-    set cell [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$cell eq "NULL"} {
-      error "eco: DRT-1231 names the pin $pin, whose cell is not in the database"
     }
     global_route -start_incremental
     set nets 0
-    foreach term [$cell getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr nets
+    foreach pin $pins {
+      set cell [pin_access_cell $pin]
+      if {$cell eq "NULL"} {
+        error "eco: DRT-1231 names the pin $pin, whose cell is not in the database"
+      }
+      foreach term [$cell getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
       }
     }
     global_route -end_incremental
-    puts "eco: DRT-1231 at $pin, $nets nets of [$cell getName] routed again (attempt $attempt)"
+    puts "eco: DRT-1231 at [join $pins {, }]: $nets nets of their cells routed again (attempt $attempt)"
   }
 }
 

@@ -95,7 +95,7 @@ port-budgets:
 	  sta -exit -no_init scripts/port_budget_table.tcl
 
 # bus plan of the routed top
-BUS_PLAN_ODB ?= build/pme_top/results/asap7/pme_top/eco/6_final.odb
+BUS_PLAN_ODB ?= build/pme_top/results/asap7/pme_top/eco_vt/6_final.odb
 
 bus-plan:
 	BUS_PLAN_ODB=$(BUS_PLAN_ODB) BUS_PLAN_COMMAND="make bus-plan" \
@@ -103,7 +103,7 @@ bus-plan:
 
 # whole-design checks on the final databases
 PME_SLICE_FINAL_ODB = build/pme_slice/results/asap7/pme_slice/eco/6_final.odb
-PME_TOP_FINAL_ODB = build/pme_top/results/asap7/pme_top/eco/6_final.odb
+PME_TOP_FINAL_ODB = build/pme_top/results/asap7/pme_top/eco_vt/6_final.odb
 
 .PHONY: check-targets signoff
 check-targets: pme_slice-check-final pme_top-check-final
@@ -120,13 +120,13 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory bus-plan" \
   "$(MAKE) --no-print-directory check-targets" \
   "scripts/scan_shift.sh build/pme_slice/results/asap7/pme_slice/eco/6_final.v" \
-  "scripts/scan_shift.sh build/pme_top/results/asap7/pme_top/eco/6_final.v build/pme_slice/results/asap7/pme_slice/eco/6_final.v" \
+  "scripts/scan_shift.sh build/pme_top/results/asap7/pme_top/eco_vt/6_final.v build/pme_slice/results/asap7/pme_slice/eco/6_final.v" \
   "scripts/latency.sh" \
   "scripts/fourstate.sh"
 
 signoff:
 	$(MAKE) --no-print-directory pme_slice-abstract
-	$(MAKE) --no-print-directory pme_top-eco
+	$(MAKE) --no-print-directory pme_top-eco-vt
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

@@ -2,7 +2,7 @@
 # each GDS is taken from its database's folder unless it is named too
 HANDOFF_SLICE_ODB ?= build/pme_slice/results/asap7/pme_slice/eco/6_final.odb
 HANDOFF_SLICE_GDS ?= $(dir $(HANDOFF_SLICE_ODB))6_final.gds
-HANDOFF_TOP_ODB ?= build/pme_top/results/asap7/pme_top/eco/6_final.odb
+HANDOFF_TOP_ODB ?= build/pme_top/results/asap7/pme_top/eco_vt/6_final.odb
 HANDOFF_TOP_GDS ?= $(dir $(HANDOFF_TOP_ODB))6_final.gds
 
 HANDOFF_DIR = $(CURDIR)/build/handoff

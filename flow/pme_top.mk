@@ -115,6 +115,24 @@ pme_top-eco: pme_top-final
 	  $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pme_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    FLOW_VARIANT=eco NUM_CORES=$(PME_TOP_ROUTE_CORES) &&)
 
+# threshold-voltage round on the routed ECO database, with its extracted parasitics; its flow
+# variant eco_vt is the top's final layout
+PME_TOP_ECO_VT = $(PME_TOP_WORK)/results/asap7/pme_top/eco_vt
+PME_TOP_ECO_VT_INPUTS = $(PME_TOP_STAMPS)/eco flow/pme_top/eco_vt.tcl flow/common/eco.tcl
+
+.PHONY: pme_top-eco-vt
+pme_top-eco-vt: pme_top-eco
+	$(call pme_top_stage,eco_vt,$(PME_TOP_ECO_VT_INPUTS),\
+	  FLOW_VARIANT=eco_vt do-6_report do-gds SLICE_GDS=$(PME_TOP_SLICE_GDS),\
+	  $(PME_TOP_FINAL_SETTINGS),\
+	  mkdir -p $(PME_TOP_ECO_VT) && \
+	  cp $(PME_TOP_ECO)/6_final.odb $(PME_TOP_ECO_VT)/6_0_eco.odb && \
+	  cp $(PME_TOP_ECO)/6_1_fill.sdc $(PME_TOP_ECO_VT)/6_0_eco.sdc && \
+	  cp $(PME_TOP_ECO)/6_1_fill.sdc $(PME_TOP_ECO_VT)/6_1_fill.sdc && \
+	  cp $(PME_TOP_ECO)/6_final.spef $(PME_TOP_ECO_VT)/6_0_eco.spef && \
+	  $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pme_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    FLOW_VARIANT=eco_vt NUM_CORES=$(PME_TOP_ROUTE_CORES) &&)
+
 PME_TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PME_TOP_SLICE_DIR)/pme_slice.lef
@@ -147,7 +165,7 @@ pme_top-ir-estimate:
 # (scripts/ir_slice_spread.tcl), on the database that the top's sign-off reads: the top's cells take
 # the power table of the top's last signoff run, each slice the power of the slice's own signoff run.
 # IR_SPREAD_SEGMENT=0 gives the sign-off's own model, each strap's current at its centre.
-IR_SPREAD_DEF ?= $(PME_TOP_ECO)/6_final.def
+IR_SPREAD_DEF ?= $(PME_TOP_ECO_VT)/6_final.def
 IR_SPREAD_POWER ?= build/signoff/pme_top/power/instances.tsv
 IR_SPREAD_SLICE_REPORT ?= build/signoff/pme_slice/report.json
 IR_SPREAD_SEGMENT ?= 4.32
@@ -168,7 +186,7 @@ pme_top-ir-spread:
 # the routed top, without rebuilding anything
 pme_top-picture-routed:
 	$(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pme_top/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
-	  PICTURE_ODB=$(PME_TOP_RESULTS)/6_final.odb PICTURE_DEF=$(PME_TOP_WORK)/pme_top_routed.def
+	  PICTURE_ODB=$(PME_TOP_ECO_VT)/6_final.odb PICTURE_DEF=$(PME_TOP_WORK)/pme_top_routed.def
 	PICTURE_LEFS="$(PME_TOP_PICTURE_LEFS)" PICTURE_DEF=$(PME_TOP_WORK)/pme_top_routed.def PICTURE_ROUTED=1 \
 	  PICTURE_PNG=$(PME_TOP_WORK)/pme_top_routed.png klayout -zz -r flow/pme_top/picture.py
 
@@ -187,7 +205,7 @@ pme_top-check: pme_top-place
 # the floorplan check on the final top, without rebuilding anything
 .PHONY: pme_top-check-final
 pme_top-check-final:
-	CHECK_ODB=$(PME_TOP_ECO)/6_final.odb $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
+	CHECK_ODB=$(PME_TOP_ECO_VT)/6_final.odb $(PME_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_top_final
 
 # the clock distribution nets of a database, on placement parasitics and on global routes

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set odb [setting BUS_PLAN_ODB build/pme_top/results/asap7/pme_top/eco/6_final.odb]
+set odb [setting BUS_PLAN_ODB build/pme_top/results/asap7/pme_top/eco_vt/6_final.odb]
 set rst [setting BUS_PLAN_RST runs/pme_top_bus_plan.rst]
 set command [setting BUS_PLAN_COMMAND "openroad -exit -no_init scripts/bus_plan.tcl"]
 set depth_limit 8

@@ -11,7 +11,7 @@ slice_synth=${SLICE_SYNTH:-build/pme_slice/results/asap7/pme_slice/base/1_2_yosy
 slice_final=${SLICE_FINAL:-build/pme_slice/results/asap7/pme_slice/eco/6_final.v}
 top_final=${TOP_FINAL:-}
 if [ -z "$top_final" ]; then
-  for candidate in build/pme_top/results/asap7/pme_top/eco/6_final.v build/pme_top_final/results/asap7/pme_top/base/6_final.v; do
+  for candidate in build/pme_top/results/asap7/pme_top/eco_vt/6_final.v build/pme_top_final/results/asap7/pme_top/base/6_final.v; do
     [ -s "$candidate" ] && { top_final=$candidate; break; }
   done
 fi

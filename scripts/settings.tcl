@@ -1,4 +1,4 @@
-set results_top build/pme_top/results/asap7/pme_top/eco
+set results_top build/pme_top/results/asap7/pme_top/eco_vt
 set results_slice build/pme_slice/results/asap7/pme_slice/eco
 
 # an environment variable when set and not empty, else the default

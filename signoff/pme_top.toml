@@ -10,8 +10,8 @@ top_work = "build/pme_top"
 
 [files]
 synth = "$top_work/results/asap7/pme_top/base/1_2_yosys.v"
-odb = "$top_work/results/asap7/pme_top/eco/6_final.odb"
-gds = "$top_work/results/asap7/pme_top/eco/6_final.gds"
+odb = "$top_work/results/asap7/pme_top/eco_vt/6_final.odb"
+gds = "$top_work/results/asap7/pme_top/eco_vt/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -127,7 +127,7 @@ open with that reason.
      - 3.55 mV (0.51%)
      - 1.0%
    * - ``pme_top``, current along the slices' straps (worst: a top cell)
-     - top run 30's final stage, ``make pme_top-ir-spread``
+     - top run 30's final layout (``eco_vt``), ``make pme_top-ir-spread``
      - 4.29 mV (0.61%)
      - 3.62 mV (0.52%)
      - 2.0%
@@ -137,7 +137,7 @@ open with that reason.
      - 2.04 mV (0.29%)
      - 2.0%
    * - ``pme_top``, current at the straps' centres (worst: a slice's supply node)
-     - top run 30's final stage, ``signoff run --only ir,power``; ``make pme_top-ir-spread IR_SPREAD_SEGMENT=0``
+     - top run 30's final layout (``eco_vt``), whole ``signoff run``; ``make pme_top-ir-spread IR_SPREAD_SEGMENT=0``
      - 19.6 mV (2.80%)
      - 19.6 mV (2.80%)
      - 2.0%

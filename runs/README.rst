@@ -414,3 +414,12 @@ global-route overflow, where global routing ran.
      - 0
      - 0 after seven passes
      - routing, LVS, placement, grid, macros, clocks pass; no pin over the slew limit; IR 0.61% by the own check (2.80% by the sign-off's, tool: row); DRC stopped unfinished
+   * - `pme_top run 30, ECO and threshold-voltage round <pme_top_route.rst>`_
+     - pme_top
+     - ECO stage (gated-clock delay at the program registers, 1,863 hold buffers, 1,365 nets routed again) and eco_vt (Vt swaps only, no route); the top's final layout
+     - +5.4 before the ECO's route (own reading); -10.4 at sign-off after it; +3.5 at sign-off after eco_vt (whole signoff run)
+     - 0 after eco_vt
+     - +1.3 at FF at sign-off after eco_vt (-1.6 after the ECO)
+     - 0
+     - 0 after seven passes of the ECO's route
+     - whole signoff run SIGNOFF OPEN, open on ir only (2.80% by the sign-off's check, tool: row; 0.61% by the own check); DRC, LVS, routing, clocks, power (307.5 mW) and every function and logic group pass; own flat timing misses aclk hold at FF by 3.2 ps on 2 endpoints

@@ -32,9 +32,9 @@ the paths from them kept 171.9 ps), 297 hold buffers at macro, scan-data and
 port-fed inputs and 1,566 chained hold buffers placed off the setup-critical
 paths, and routed the 1,365 nets it touched to zero violations. Its
 threshold-voltage round (`make pme_top-eco-vt`, flow variant `eco_vt`, the
-top's final layout, with no new route) then closed the last 20 setup and 5
-hold misses by swaps alone, the last of them by later launch clocks at the
-register file's configuration lanes. On that layout every timing item passes
+top's final layout, with no new route) then closed the 20 setup and 6 hold
+misses that sign-off read after the ECO by swaps alone, the last of them by
+later launch clocks at the register file's configuration lanes. On that layout every timing item passes
 at SS, TT and FF in both modes (worst setup +3.5 ps at SS, worst hold +1.3 ps
 at FF), and so do electrical, clocks, routing, LVS, DRC, power and the
 function, logic and level groups. The sign-off's static drop with the
